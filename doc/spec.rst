@@ -47,7 +47,8 @@ Clocking                  ``u_clocks``  root clock gates, enable registers, rese
 ========
 
 Every data port is registered inside the block, and no output depends
-combinationally on an input. All valid/ready ports transfer on a rising edge
+combinationally on an input, except that the reset forces the ready and
+valid outputs low (section 12.2). All valid/ready ports transfer on a rising edge
 of ``clk`` where both valid and ready are high. The ports are listed below.
 
 =======================  =====  ========  ==================================================
@@ -124,6 +125,12 @@ STOP       3      any phase       Enters IDLE. In FOLD the ingress port finishes
                                   In UNFOLD the egress port finishes the packet in
                                   progress and sends no further packet.
 =========  =====  ==============  ===================================================
+
+A command value of 0 is refused. FOLD and UNFOLD are also refused while
+STATUS.INGRESS_BUSY or STATUS.UNFOLD_BUSY is set, that is while a packet
+that was in progress at a STOP is still being taken or sent. Software that
+stops a fold waits for STATUS.INGRESS_BUSY to clear before it writes the
+grid, because the flits of that packet are still added.
 
 FOLD moves to SOLVE by itself once every block is complete, and sets
 IRQ_STATUS.FOLD_DONE. UNFOLD moves to IDLE by itself once the last flit of
@@ -242,10 +249,15 @@ bank[2:1]       pair = x[1:0] + y[1:0]
 address[7:0]    {x[4:0], y[3:2], zw[1]}
 ==============  ===========================================================
 
-The two words of every flit lie in one bank pair (banks ``2*pair`` and
-``2*pair+1``) and have opposite parity. Along every walk, consecutive flits
-of a packet lie in different bank pairs, because the innermost walk field
-steps y by one or two.
+The two words of every flit lie in banks of opposite parity. The two words
+of a z-run flit lie in one pair, while those of a z-face flit lie in
+neighbouring pairs, because their y differs by one. Along every walk,
+consecutive flits of a packet use four different banks, because the
+innermost walk field steps y by one or two and the region's y span is a
+multiple of four. The accumulator's lanes 0 to 3 always add the word for the
+even bank and lanes 4 to 7 the word for the odd bank, so the two halves of a
+flit are exchanged when its word 0 is odd (y[0] = 1 for a z-run flit, zw[0]
+= 1 for a z-face flit).
 
 The solver port addresses the grid in flits (``sol_req_addr``). Flit ``a``
 is the z-run flit with x = a[9:5], y = a[4:1] and h = a[0], with the same
@@ -261,6 +273,15 @@ value layout as a z-run payload flit.
 FOLD it is low once the parser is at a packet boundary, so packets that
 arrive early wait in the network. A packet already started when FOLD ends
 is taken to its last flit and handled as in FOLD.
+
+The packet buffer holds 128 flits, headers included, in two single-port
+SRAMs. Slot ``k`` lies in SRAM ``k mod 2``, so consecutive flits alternate
+between the two and a flit is passed on without waiting for the rest of its
+packet. When a write and a read meet in one SRAM, the read waits one cycle.
+
+After a core reset the parser takes the next flit as a header. The network
+interface must therefore be reset with the core or restart the packet that
+was cut.
 
 6.2 Packet checks
 -----------------
@@ -301,8 +322,8 @@ order in which they enter the pipeline, exactly as if each completed before
 the next began. A solver request waiting at the pipeline's entry goes ahead
 of a waiting fold flit.
 
-Lanes 0 to 3 add the word for the even bank of the pair and lanes 4 to 7 the
-word for the odd bank. Reads take priority at a bank, and a sum waits in its
+Lanes 0 to 3 add the word for the even bank and lanes 4 to 7 the word for
+the odd bank. Reads take priority at a bank, and a sum waits in its
 bank's write buffer (three entries) until the bank has a cycle with no read.
 The pipeline's detailed stages, hazards and forwarding are given in section
 7.1.
@@ -310,8 +331,164 @@ The pipeline's detailed stages, hazards and forwarding are given in section
 7.1 Pipeline
 ------------
 
-(The stage table, forwarding sources and occupancy rule follow the
-accumulator's ordering model; see section 7.2.)
+7.1.1 Stages
+~~~~~~~~~~~~
+
+Every request passes the same five stage registers, one edge apart, and
+enters the pipeline at the edge that takes it from ``flit_*`` or ``sreq_*``
+(its issue edge). The events of a fold flit that meets no contention are
+listed below, with edges counted from the edge that accepts the flit at
+``net_in``.
+
+=====  ========  ==================================================================
+Edge   Stage     Event
+=====  ========  ==================================================================
+3                flit registered at the ingress output, the read requests of its
+                 two words presented to the grid in the following cycle
+4      issue     flit taken, grid input registers loaded with both reads, request
+                 registered, retirement entry allocated
+5      read      banks read, pending-sum search and distance flags registered
+6      data      read data registered in ``u_grid``, distance-3 sum taken
+7      operand   operand registered
+8      sum       sums registered, the write requests presented in the following
+                 cycle
+9                grid input registers loaded with both writes, bank write counts
+                 updated
+10               banks written, commit token registered (``tok_valid``)
+11               tracker count updated
+12               ``blk_done_valid`` registered at the latest
+=====  ========  ==================================================================
+
+The last flit of a block therefore reaches ``blk_done_valid`` 12 edges after
+it is accepted, within the 13 edges of section 8.
+
+7.1.2 Requests and issue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is split into an even half (lanes 0 to 3) and an odd half (lanes 4
+to 7), and each half serves one word in the bank of that parity. Its two
+words are given below, where ``a`` is the solver flit address.
+
+=================  ================================  ================================
+Request            Word 0                            Word 1
+=================  ================================  ================================
+z-run flit         (x, y, zw)                        (x, y, zw+1)
+z-face flit        (x, y, zw)                        (x, y+1, zw)
+solver request     (a[9:5], a[4:1], 2*a[0])          (a[9:5], a[4:1], 2*a[0]+1)
+=================  ================================  ================================
+
+Both words have the address ``{x[4:0], y[3:2], zw[1]}``, because a z-run
+flit starts at an even ``zw`` and a z-face flit at an even ``y``. The halves
+of the data are exchanged when word 0 has odd parity, and exchanged back in a
+solver read response. The pair of word 1 equals that of word 0 for a z-run
+flit and is one higher (modulo 4) for a z-face flit, so each half carries its
+own pair. The block index of section 8 is taken from word 0, with
+z[3] = zw[1].
+
+The entry issues at most one request per cycle. A solver request that is
+offered goes first. A flit taken at the same edge as a solver request waits
+in a holding register and issues in the next cycle without a solver request.
+The ready outputs depend only on registered state and ``open_accum``, as
+listed below.
+
+================  ==================================================================
+Output            High when
+================  ==================================================================
+``sreq_ready``    ``open_accum`` is high and the issue is not stalled
+``flit_ready``    ``open_accum`` is high, the issue is not stalled, the holding
+                  register is empty and the retirement FIFO has room
+================  ==================================================================
+
+7.1.3 Forwarding
+~~~~~~~~~~~~~~~~
+
+A bank read returns the word as it stands before any write
+that lands after the read. The sum of an earlier request to the same word
+that has not landed before the read is therefore taken in place of the read
+data, and the youngest such sum wins. The distance ``d`` is the number of
+edges from the issue of the earlier request A to the issue of the later
+request B. Each source is taken by a register, so the sum stage holds only a
+two-way select (distance 1) in front of a 32-bit add. The sources are listed
+below.
+
+==========  ===============================================  ======================
+Distance    Place of A's sum                                 Taken by B at
+==========  ===============================================  ======================
+1           sum register, loaded at B's operand edge         sum stage select
+2           sum register, loaded at B's data edge            operand stage
+3           sum register, loaded at B's read edge            data stage
+4 or more   sum register or write buffer of the bank, at     read stage (search,
+            B's issue edge                                   youngest first)
+other       landed before B's read                           bank read data
+==========  ===============================================  ======================
+
+The search in the read stage uses the state registered at B's issue edge.
+Every sum that has not landed by B's read then lies in the sum register or
+in the write buffer of its bank, because the bank takes no write in the cycle
+in which B's read is presented. B keeps the value it found until its operand
+stage, and this kept value takes the place of a store of recent writes in
+each bank. The distance flags for 1 to 3 compare B with the three requests
+ahead of it in the read stage, and a match needs the same half, the same
+pair and the same address. Solver writes are sources like sums. Solver reads
+write nothing and are never a source.
+
+7.1.4 Write buffers and issue stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a write buffer of three entries (address,
+data and a fold flag), kept in arrival order. In every cycle a bank with no
+read request writes its oldest pending sum, which is the buffer head or, with
+an empty buffer, the sum register. A sum that is not written in the cycle
+after its sum edge enters the buffer. Each bank therefore lands its writes in
+issue order.
+
+No request issues in a cycle in which some bank holds three
+entries and the sum register holds a sum for it. In any other cycle a bank
+ends the cycle with at most its entries plus its due sum, which is at most
+three, even if it is read. In a stalled cycle no bank is read, so every bank
+with a pending sum writes one and no buffer grows. Solver reads take bank
+cycles exactly like fold reads and obey the same rule, and solver writes are
+stalled too. The entries and the due sums are registered at the start of the
+cycle, so the rule needs no request field.
+
+7.1.5 Retirement and commit tokens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fold flits retire in issue order through a retirement FIFO
+of eight entries (the pairs of both halves and the block index), allocated
+at issue. Each bank counts the fold writes it has been given for flits that
+have not retired. Because a bank writes in issue order, the word of the
+oldest flit in a bank has been given to it once that bank's count is not
+zero. The oldest flit is complete when the counts of both its banks are not
+zero. It then retires, both counts drop by one, and ``tok_valid`` and
+``tok_block`` are registered at the next edge, which is the edge at which its
+last write lands in the bank. At most one flit retires per cycle, so flits
+that complete in the same cycle send their tokens in consecutive cycles.
+Solver requests take no entry and send no token.
+
+7.1.6 Solver requests
+~~~~~~~~~~~~~~~~~~~~~
+
+A solver read reads both words and forwards exactly
+like a fold flit. Its operands, with the halves back in flit order, are
+registered in ``srsp_data`` at its sum edge, and ``srsp_valid`` is high for
+that one cycle. A solver write reads nothing. Its operand is forced to zero,
+so its data passes the adder unchanged and is written like a sum. Every
+request takes effect in issue order, so a read returns the sums of every
+fold flit issued before it.
+
+7.1.7 Throughput and busy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One fold flit issues per cycle while consecutive flits use
+different banks, because a sum is then written in the cycle after its sum
+edge and the buffers stay empty. A solver request takes one issue cycle from
+the flit stream. A flit that is taken together with a solver request issues
+from the holding register in the next cycle.
+
+``busy`` is high while ``flit_valid`` or ``sreq_valid`` is high,
+the holding register or any stage register holds a request, any write buffer
+or retirement entry is held, or ``tok_valid`` or ``srsp_valid`` is set.
 
 7.2 Ordering model
 ------------------
@@ -322,7 +499,8 @@ accumulator's ordering model; see section 7.2.)
 =================================
 
 The grid is divided into ``TRACKER_ENTRIES`` blocks, each 8 points deep in z,
-so every flit lies in one block. The block sizes are listed below.
+so every flit lies in one block. The block sizes are listed below, with
+the block index built from the point coordinates (z[3] is zw[1]).
 
 =================  ==============  ==============================================
 TRACKER_ENTRIES    Block (x,y,z)   Block index
@@ -334,10 +512,20 @@ TRACKER_ENTRIES    Block (x,y,z)   Block index
 
 A block of ``c`` columns is covered by ``Nx*Ny`` directions with dz = 0 (less
 the block's own, which is not a direction) and by ``Nx*Ny`` directions with
-dz non-zero, where ``Nx`` is 2 if the block lies in the x halo (x block at
-either end) and 1 otherwise, and ``Ny`` likewise. Its expected count of
-payload flits is therefore ``Nx*Ny*(c + c/2) - c``, at most 40 at 128
-entries.
+dz non-zero, where ``Nx`` is 2 if the block lies within x 0 to 3 or x 28 to
+31 and 1 otherwise, and ``Ny`` is 2 if it lies within y 0 to 3 or y 12 to 15
+and 1 otherwise. A dz = 0 direction adds one flit per column and a dz
+non-zero direction one per column pair. The expected count of payload flits
+is therefore ``Nx*Ny*(c + c/2) - c``. The counts at each size are listed
+below, and they sum to 1,856 at every size.
+
+=================  =======  ============  ============  ============
+TRACKER_ENTRIES    c        Nx*Ny = 1     Nx*Ny = 2     Nx*Ny = 4
+=================  =======  ============  ============  ============
+64                 16       8             32            80
+128                8        4             16            40
+256                4        2             8             20
+=================  =======  ============  ============  ============
 
 The tracker counts each fold flit of a block once its two sums are in the
 grid. When the count reaches the expected count it reports the block once on
@@ -353,11 +541,18 @@ other traffic contends.
 A request is accepted when ``sol_req_valid`` and ``sol_req_ready`` are
 high. A read returns one ``sol_rsp`` beat, in request order, and the port
 holds ``sol_rsp_valid`` and ``sol_rsp_data`` until ``sol_rsp_ready``.
-Requests are accepted in IDLE, FOLD and SOLVE. A write accepted in FOLD
-changes nothing and sets the error bit SOLVER_WRITE. In UNFOLD
-``sol_req_ready`` is low. A request accepted before the UNFOLD command
-completes before the unfold walk reads the grid, and a write accepted before
-the FOLD command is in the grid before the first fold flit reads it.
+Requests are accepted in IDLE, FOLD and SOLVE. A request is judged by the
+phase in the cycle in which it is accepted. A write accepted in FOLD changes
+nothing and sets the error bit SOLVER_WRITE. In UNFOLD, and while
+STATUS.UNFOLD_BUSY is set after a STOP, ``sol_req_ready`` is low. Because
+``sol_req_ready`` is registered, it falls one cycle after the phase changes
+to UNFOLD, and a request accepted in that cycle completes before the unfold
+walk reads the grid. A write accepted before the FOLD command is in the grid
+before the first fold flit reads it.
+
+A waiting solver request goes ahead of a waiting fold flit. A solver that
+issues a request in every cycle therefore holds the fold back, and the fold
+throughput figures assume no solver traffic.
 
 A read returns the sums of every fold flit that entered the pipeline before
 it, so a read of a complete block returns its final sums.
@@ -386,7 +581,8 @@ Offset   Name         Access  Fields
 =======  ===========  ======  =============================================================
 0x000    ID           RO      [31:0] 0x48464501
 0x004    CMD          WO      [1:0] command (section 3); reads return 0
-0x008    STATUS       RO      [1:0] phase, [16:8] blocks complete
+0x008    STATUS       RO      [1:0] phase, [2] INGRESS_BUSY, [3] UNFOLD_BUSY,
+                              [16:8] blocks complete
 0x00C    SEQ          RW      [15:0] timestep sequence number
 0x010    ERROR        RW1C    [0] MALFORMED, [1] DUPLICATE, [2] STALE, [3] SOLVER_WRITE
 0x014    IRQ_ENABLE   RW      [0] FOLD_DONE, [1] UNFOLD_DONE, [2] ERROR
@@ -395,7 +591,19 @@ Offset   Name         Access  Fields
 0x01C    FLITS        RO      [15:0] payload flits added, [31:16] flits dropped
 =======  ===========  ======  =============================================================
 
-``apb_irq`` is high while any bit of IRQ_STATUS is set with its enable.
+Every register resets to 0 on a core reset, except ID. An APB reset alone
+changes no register. A write-1-to-clear on the same edge as a new event
+leaves the bit set. Writing IRQ_STATUS[2] has no effect. SEQ may be written
+in any phase and is used from the next header on. The FLITS counters wrap.
+
+``apb_irq`` is high while any bit of IRQ_STATUS is set with its enable. It
+follows a change within four ``pclk`` cycles.
+
+Every access crosses into ``clk`` by a four-phase handshake. The APB side
+raises a request level and holds the address, the write flag and the write
+data until the acknowledge returns. The core side carries out the access,
+holds the read data and raises the acknowledge until the request falls. The
+APB side raises no new request until it has seen the acknowledge fall.
 
 12. Clocks and resets
 =====================
@@ -440,7 +648,19 @@ are low. An APB reset alone leaves the core running. A command whose request
 already reached the core is carried out.
 
 A core reset during an APB access ends the access with ``apb_pslverr``. The
-core never carries out a request that it saw before or during its reset.
+APB side sees the core reset through a synchronizer that is asserted
+asynchronously, so it sees even a reset shorter than a ``pclk`` period, and
+then drops its request. After its reset the core carries out no request
+until it has seen the request low, so a request that was raised before or
+during the reset is never carried out after it. An access that ends with
+``apb_pslverr`` because of a core reset may already have taken effect if the
+core carried it out before the reset. An access in the first ``pclk`` cycle
+after ``rst_n`` rises may still end with ``apb_pslverr``, for up to three
+``pclk`` cycles while the release passes the synchronizer.
+
+An APB reset alone clears the APB side's request. A request that the core
+had already taken is carried out, and its acknowledge is dropped when the
+core sees the request low.
 
 13. Test
 ========
@@ -454,4 +674,192 @@ synchronizer outputs inactive.
 14. Targets
 ===========
 
-(Sizes, floorplan, power and IR budgets, and the sign-off figures.)
+14.1 Sign-off figures
+---------------------
+
+The engine is signed off against the figures below. The timing, IR, macro
+area and bench figures are the specification's sign-off limits, and the
+project's own scripts check the power ratios, the cell shares and the
+floorplan rules.
+
+===========================  =====================================================  =====================
+Figure                       Target                                                 Checked by
+===========================  =====================================================  =====================
+Core clock ``clk``           0.909 ns (1.1 GHz)                                     sign-off timing
+APB clock ``pclk``           10 ns, asynchronous to ``clk``                         sign-off timing
+Scan shift                   10 ns on both clocks                                   sign-off timing
+Clock uncertainty            30 ps setup, 8 ps hold                                 sign-off timing
+On-chip variation            5% derate, early and late                              sign-off timing
+Slow corner                  SS, 0.63 V, 100 C, maximum RC                          sign-off timing
+Fast corner                  FF, 0.77 V, 0 C, minimum RC                            sign-off timing
+Network ports                400 ps outside the block, input and output             sign-off timing
+Solver port                  500 ps outside the block, input and output             sign-off timing
+Block-complete port          500 ps outside the block, output                       sign-off timing
+APB port                     5 ns outside the block, input and output               sign-off timing
+Scan ports                   50% of the mode's period                               sign-off timing
+Port driver and load         ``BUFx4_ASAP7_75t_R``, 10 fF                           sign-off timing
+Fold, random order           at least 500 payload flits per 1,000 cycles            sign-off goals
+Fold, banked stream          at least 1,000 flits per 1,000 cycles, headers         sign-off goals
+                             included
+Unfold                       at least 1,000 flits per 1,000 cycles                  sign-off goals
+Block-complete latency       at most 13 cycles                                      sign-off goals
+Idle power                   at most 15% of full-load standard-cell power           project script
+Quarter-rate fold power      at most 40% of full-load standard-cell power           project script
+Gated flops                  at least 90% of flops behind a clock gate              project script
+SLVT cells                   at most 35% of instances                               project script
+Static IR drop               3% per rail at 1.25 times workload power, so 2.4% at   sign-off ir
+                             the workload's own power
+SRAM power for IR            2.0 mW per ``fakeram_256x128``, 2.5 mW per             sign-off ir
+                             ``fakeram7_64x256``, at full access
+Macro area                   at least 17,460 um2                                    sign-off goals
+Starting utilization         54%, macros included                                   floorplan check
+Routing layers               M1 to M7                                               floorplan check
+Standard cells               about 48,000 planned, 96,000 as the sign-off ceiling   sign-off size
+===========================  =====================================================  =====================
+
+Setup and hold must be met in both modes at both corners. The bench figures are
+printed by the testbench runs (``test=workload``, ``test=banked``,
+``test=unfold`` and ``test=latency``). The full-load power is the
+standard-cell power of ``test=workload``, a full-rate fold with random data
+in random order, and the idle and quarter-rate figures come from the windows
+that ``test=quarter`` prints. All three are taken on the final netlist with
+extracted parasitics at the typical corner. Figures that rest on the
+typical-only SRAM models are estimates.
+
+14.2 Macro area and outline
+---------------------------
+
+The twelve SRAM macros take
+
+    8 x 16.72 um x 84.0 um + 4 x 33.25 um x 46.8 um = 11,236 um2 + 6,224 um2 = 17,460 um2.
+
+The outline is a rectangle, fixed at RTL freeze from the synthesized cell
+area at a starting utilization of 54% with the macros counted:
+
+    core area = (cell area + 17,460 um2) / 0.54
+
+The planned outline is about 215 um wide and 205 um high (44,075 um2). At
+54% it holds 23,800 um2 of cells and macros, which leaves about 6,340 um2
+for standard cells, or 0.13 um2 per instance at 48,000 instances. The macros
+alone fill 40% of the core.
+
+The macros fit the planned outline with room for the channels. The west
+column of four ``fakeram7_64x256`` is 4 x 46.8 = 187.2 um high, which leaves
+17.8 um of the 205 um edge. The two rows of grid banks take 2 x 84 = 168 um
+of the height and leave 37 um for the middle channel and the margins. Across
+the block, a row of banks takes 4 x 16.72 = 66.9 um and its two channels at
+least 40 um. With the 33.25 um column this leaves about 75 um for the
+ingress and unfold strip, the solver strip, the gap between the bank pairs
+and the macro halos.
+
+14.3 Pins and routing tracks
+----------------------------
+
+The pins are counted from the port list at ``TRACKER_ENTRIES`` = 128, as
+listed below.
+
+==========  ==================================================  =========
+Edge        Ports                                               Pins
+==========  ==================================================  =========
+West        ``net_in_*`` (north half) 259, ``net_out_*``        518
+            (south half) 259
+East        ``sol_req_*`` 269, ``sol_rsp_*`` 258                527
+North       ``apb_*`` 82, ``blk_*`` 8, clocks and resets 4      94
+South       ``scan_*`` 20                                       20
+Total                                                           1,159
+==========  ==================================================  =========
+
+The four ``fakeram7_64x256`` macros obstruct M1 to M4 over 187.2 um of the
+west edge, and M5 and M7 are vertical, so the west pins are placed on M6.
+The technology LEF (``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``)
+gives M6 as horizontal with a 64 nm pitch. Over the column this is
+187.2 / 0.064 = 2,925 tracks, or 1,462 in each half. Each half needs 259 of
+them to carry its pins across the column, 18% of the supply. The M6 straps
+over the column may therefore take at most 1,203 tracks in each half, and
+must leave at least 259 free.
+
+The other edges are not short of tracks. The east edge has no macro, and
+M4 alone (48 nm pitch) gives 205 / 0.048 = 4,270 tracks for its 527 pins.
+The north edge has 215 / 0.048 = 4,479 tracks on M5 for 94 pins.
+
+14.4 Timing budgets
+-------------------
+
+The register figures below are read from the kit's slow-corner Liberty for
+``DFFHQNx1_ASAP7_75t_R`` (RVT) at about 40 ps slew: a clock-to-output of
+about 100 ps and a setup of about 25 ps. At the fast corner the
+clock-to-output is about 32 ps, or 30 ps with the early derate. A
+``NAND2xp5`` with a fan-out of about three takes about 45 ps at the slow
+corner. The SRAM views are typical-only, with a 218 ps clock-to-output and
+50 ps setup and hold, and are derated by 10% (240 ps and 55 ps). The SRAM
+clock pins are balanced 60 to 100 ps ahead of the registers that drive the
+SRAM inputs. The budgets of the critical paths are listed below, before and
+after the 5% late derate on the path.
+
+=====================================  ===========================================  =======  =========
+Path                                   Arithmetic (ps)                              Left     With OCV
+=====================================  ===========================================  =======  =========
+Forwarded-sum loop                     909 - 30 - 100 - 25                          754 ps   718 ps
+SRAM read data to register             909 - 30 - 25 - (240 - 60)                   674 ps   642 ps
+Register to SRAM input                 909 - 30 - 100 - 55 - 100                    624 ps   594 ps
+Network input (400 ps outside)         909 - 400 - 30 - 25                          454 ps   432 ps
+Network output (400 ps outside)        909 - 400 - 30 - 100                         379 ps   361 ps
+Solver input (500 ps outside)          909 - 500 - 30 - 25                          354 ps   337 ps
+Solver and block-complete output       909 - 500 - 30 - 100                         279 ps   266 ps
+(500 ps outside)
+=====================================  ===========================================  =======  =========
+
+The forwarded-sum loop is a two-way select and a 32-bit add in one cycle.
+Its 718 ps hold about 16 gate levels of 45 ps. The select takes one or two
+levels and a parallel-prefix 32-bit add eight to ten, which leaves about
+five levels for wires and loading.
+
+The SRAM read data arrives at most 240 - 60 = 180 ps after the register
+clock, because the SRAM clock runs early. Data for the SRAM inputs is
+launched by registers placed beside the pins and must arrive 100 ps earlier
+in the worst case, which the short wire absorbs. The same early clock covers
+hold at the SRAM inputs without hold buffers. The data arrives at least
+60 + 30 = 90 ps after the SRAM clock edge, against 55 ps of hold and 8 ps
+of uncertainty, a margin of 27 ps before any wire delay.
+
+The network budgets of 400 ps leave 509 ps inside the block, and the solver
+and block-complete budgets of 500 ps leave 409 ps. The port registers sit
+on the ungated leaf branch near their edge, so this time is spent on the
+port buffer and the wire to the register. The solver and block-complete
+outputs have the least margin, 266 ps after derating. The APB budget of
+5 ns leaves half of the 10 ns ``pclk`` period inside the block.
+
+14.5 Power and IR
+-----------------
+
+The IR analysis counts every SRAM at full access:
+
+    8 x 2.0 mW + 4 x 2.5 mW = 26 mW.
+
+Bumps sit on a 50 um grid over the block with VDD and VSS alternating in a
+checkerboard, so each rail has one bump per 2 x 50 x 50 = 5,000 um2, and its
+nearest bumps are 70.7 um apart. The planned outline of 44,075 um2 holds
+about 8.8 bumps per rail, and the SRAMs add on average 26 / 8.8 = 3.0 mW to
+each bump. The load per bump is listed below.
+
+==================================  ===========  ==============  ==============  ==================
+Region                              SRAM power   Bumps per rail  SRAM power per  At 1.25 times
+                                                                 bump
+==================================  ===========  ==============  ==============  ==================
+Whole block                         26 mW        8.8             3.0 mW          3.7 mW
+West column (``pb0``, ``pb1``,      10 mW        2               5.0 mW          6.25 mW
+``st0``, ``st1``)
+==================================  ===========  ==============  ==============  ==================
+
+The west column lies within the westmost column of bump sites, which has
+four sites along its 187.2 um, two for each rail. Each of these bumps
+carries 5 mW of SRAM power before its share of the standard cells, 1.7 times
+the average, so the west column sets the mesh.
+
+The IR check takes the static drop at the workload's power at the typical
+corner (0.7 V). The limit of 2.4% is 16.8 mV. At 5 mW a west bump delivers
+5 / 0.7 = 7.1 mA, so the resistance from the bump's pad to the supply pins
+of its SRAMs must stay below 16.8 / 7.1 = 2.4 ohm, less the drop taken by the
+standard-cell current of the same area. The M8 and M9 mesh and the M5
+straps over the column are sized to this budget, and each bump is given to
+the analysis as source points on the M9 straps under its 16 um pad.

@@ -1,0 +1,237 @@
+.. ===================================================================
+.. design_review.rst    Lirone-HFE design review findings
+.. ===================================================================
+
+==============================
+Lirone-HFE design review
+==============================
+
+1. Review
+=========
+
+The architecture plan of the halo fold and unfold engine was reviewed before
+any design work. The reviewers had no part in the plan and were given only
+the project's requirements and the plan. They worked concrete cases through
+it step by step (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards), recomputed its budgets, and reported only the faults that they
+could show with a failing case. The plan was corrected before the
+specification (Lirone-HFE halo fold and unfold engine) was written from it.
+A second review under the same rules gave findings DR-13 to DR-16. Any later
+change to the architecture gets the same review.
+
+2. Findings
+===========
+
+The findings are listed below with the failing case, the severity, the fix
+(or the reason for none) and the test or run that covers it. Bench runs are
+named by their plusarg (``test=NAME``). Section numbers refer to the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Flits A and B hit word (x0, y0, zw 0) in ``g0``, with B issued three
+       slots after A. B reads ``g0`` at edge 8, before A writes it at edge 9,
+       and when B selects its operand at edge 10 the sum of A has left the
+       adder without entering a write buffer. B writes the stale value plus
+       its own charge, and the charge of A is lost. Distance 4 fails the same
+       way when the write of A is deferred by one cycle.
+     - High
+     - A request takes the youngest earlier sum to its word that has not
+       landed before its read. Sums at distances 1 to 3 are taken from the
+       sum register, and older ones from the sum register or the bank's
+       write buffer, searched at issue (section 7.1.3).
+     - ``test=hazard`` (same-word pairs at issue distances 1 to 6, with and
+       without a deferred write), accumulator pipeline model
+       (``make model``)
+   * - DR-02
+     - The ingress gate is closed and ``net_in_ready`` is high. A header
+       accepted at edge m reaches the enable register at m, and the gate
+       opens only for edge m+1, so the input register never captures it. At
+       quarter rate every flit is lost, and the first solver request and the
+       first APB access after an idle period hang the same way. An enable
+       register fed straight from a port would also sit about 200 ps outside
+       the port-register skew window.
+     - High
+     - The ``net_in`` and solver request capture registers, the ready
+       outputs and the ``clk`` side of the APB synchronizers are on an
+       ungated branch balanced with the other port registers (section
+       12.1). The root enable registers are fed only from these registers
+       and from unit state.
+     - ``test=quarter``, first request after reset and after idle in
+       ``test=solver``, ``test=apb`` and ``test=reset_core``, sign-off
+       clocks check
+   * - DR-03
+     - In a banked stream F1 to F5, F5 reads ``g0`` and ``g1`` at edge 9 and
+       pushes the writes of F1 to edge 10, where F2 also completes. Two
+       commit tokens reach a tracker that takes one per cycle, one is lost,
+       its block never completes and the fold hangs.
+     - High
+     - Flits retire in issue order through a retirement FIFO, at most one
+       per cycle, and each retirement sends one token (section 7.1.5).
+     - ``test=banked`` (stream across packet boundaries), block-complete
+       checker in every run, accumulator message model (``make model``)
+   * - DR-04
+     - Issue slots 0, 1, 2, 4, 5 and 6 all hit ``g0``. At edge 11 slot 6
+       reads ``g0`` on a decision made with one entry held, the sum of slot
+       2 arrives, and a two-entry write buffer has no room for it.
+     - Medium
+     - Each bank has a three-entry write buffer, and issue stalls in any
+       cycle in which a bank holds three entries and has a sum due (section
+       7.1.4).
+     - ``test=hazard`` (single-bank stream, grid compared with the
+       reference model), accumulator pipeline model (no buffer overflow)
+   * - DR-05
+     - An 8-flit corner packet drains in 9 cycles, while the next 32-flit
+       packet needs 32 cycles to fill a single-port staging SRAM. Seven
+       corners cost about 23 idle cycles each, and unfold reaches about 928
+       flits per 1,000 cycles against a target of 1,000.
+     - Medium
+     - The walk sends the 56 face and edge packets first and the eight
+       corner packets last (section 4.4). No packet is then longer than the
+       one before it, so each packet fills its staging SRAM while the one
+       before it drains.
+     - ``test=unfold``, figure ``bench_unfold_flits_per_kcycle`` in the
+       sign-off goals
+   * - DR-06
+     - In a quarter-rate fold, block B holds 30 of its 40 flits and the
+       tracker gate is closed. ``rst_n`` is asserted, the tracker sees no
+       clock edge, and after the reset B completes 10 flits later with a
+       quarter of its charge. From a random power-up state the gated units
+       keep random outputs.
+     - High
+     - Every root gate passes the clock while the core reset is active
+       (section 12.1). The minimum ``rst_n`` length of 8 ``clk`` cycles
+       covers the synchronizer, the enable register and one gated edge
+       (section 12.2).
+     - ``test=reset_core`` (mid-traffic), ``test=reset_both`` (random start),
+       sign-off gatesim check (random starts), four-state reset simulation
+   * - DR-07
+     - The tracker enable drops after the last token while
+       ``blk_done_valid`` is still high, and the frozen register reports
+       block B in every cycle. Leaving UNFOLD with ``net_out_ready`` low
+       freezes ``net_out_valid``, so the neighbour takes the same flit again
+       and again. ``sol_rsp_valid`` freezes the same way.
+     - High
+     - A unit's gate stays open while the unit holds work or has an output
+       pending (section 12.1). STOP in UNFOLD lets the packet in progress
+       finish (section 3).
+     - Block-complete checker in every run (each block once per fold),
+       ``test=unfold`` (STOP under back-pressure), ``test=solver``
+       (``sol_rsp_ready`` back-pressure)
+   * - DR-08
+     - ``rst_n`` falls 0.3 ns after edge n with ``net_in_valid`` and
+       ``net_in_ready`` high. The ready register resets synchronously, so it
+       is still high at edge n+1, and the sender counts a flit as delivered
+       while the input register is being reset.
+     - Medium
+     - The ready and valid outputs are forced low after their registers by
+       the asynchronously asserted reset synchronizer output. That path has
+       a maximum-delay exception with a written reason.
+     - ``test=reset_core`` (reset just after an edge with traffic on every
+       port), sign-off exceptions check
+   * - DR-09
+     - A header that implies 32 payload flits is followed by 31 flits and a
+       new header. The parser adds the header bits as charge, completes the
+       block with a wrong sum, and decodes the next payload flit as a header.
+     - Medium
+     - ``net_in_last`` and ``net_out_last`` frame every packet. The parser
+       checks the last flit against the length implied by the header, sets
+       MALFORMED and takes the flit after the last one as a header (section
+       6.2).
+     - ``test=errors`` (short, long and out-of-phase packets, grid and
+       block-complete compared with the model)
+   * - DR-10
+     - With VDD and VSS bumps alternating on the 50 um grid, each rail has
+       one bump per 5,000 um2. The west SRAM column alone draws about 5 mW
+       per bump, and with one source point per bump the drop is estimated at
+       about 3.4%, above the limit of 2.4%.
+     - High
+     - Each bump is given to the IR analysis as source points on the M9
+       straps under its 16 um pad. The M8 and M9 mesh is sized for one bump
+       per rail in each 5,000 um2, and the load of each bump is budgeted
+       (section 14.5).
+     - Sign-off ir check, drop per rail recorded in ``runs/``
+   * - DR-11
+     - The sign-off limits set the cell figure to 96,000, twice the planned
+       48,000, and the size check passes up to 1.5 times that figure, so a
+       netlist of 144,000 cells passes.
+     - Medium
+     - No change. The planned size is an estimate, and synthesis settings
+       alone move the count by about half, so the figure is kept as a
+       ceiling. The size is held by the choice of ``TRACKER_ENTRIES``, by
+       the outline fixed at RTL freeze at 54% utilization and by the
+       utilization check.
+     - Sign-off size check, cell count at first synthesis recorded in
+       ``runs/`` with ``TRACKER_ENTRIES``, ``scripts/check_floorplan.py``
+       (utilization)
+   * - DR-12
+     - The SRAM column obstructs M1 to M4 over 187 um of the 205 um west
+       edge, and M5 and M7 are vertical. The 518 west pins (259 in each
+       half) can use only M6.
+     - Medium
+     - The west pins are placed on M6 and cross the column on M6. The M6
+       straps over the column leave at least 259 free tracks in each half
+       (section 14.3).
+     - ``scripts/check_floorplan.py`` (pin sides and layers) in CI,
+       global-route overflow at the west edge recorded in ``runs/``
+   * - DR-13
+     - Four fold flits to different words of ``g0`` issue their reads at
+       edges 0 to 3, with their sums due for edges 4 to 7. A solver read of a
+       complete block in ``g0`` takes edges 4 to 7. Reads win the bank,
+       three sums fill the write buffer and the fourth has no place at edge
+       7. Stalling the fold stream cannot help, because its reads are
+       already issued.
+     - High
+     - Solver requests enter the accumulator pipeline through the same issue
+       slot as fold flits, so the predicted-occupancy stall covers them, and
+       they take forwarded sums (sections 7.1.4 and 7.1.6).
+     - ``test=solver`` and ``test=hazard`` (reads during fold), accumulator
+       pipeline model with the solver as a requester
+   * - DR-14
+     - After the first timestep the grid holds potential, and the next fold
+       adds ghost charge to it. A point that holds 5.0 and receives 1.0
+       reads back 6.0 instead of its own charge plus 1.0, and a point with
+       no ghost charge keeps its old potential.
+     - High
+     - Fixed in the specification. The own charge is written to all 1,024
+       flits through the solver port in IDLE before every FOLD, and the
+       engine never clears the grid (section 3).
+     - ``test=solver`` (two complete timesteps without reset or backdoor
+       load)
+   * - DR-15
+     - Node A enters FOLD 1,000 ns before node B. The first packet of A
+       reaches B while B is idle, B accepts all 33 flits and drops them, and
+       the network counts them as delivered. The blocks of B never reach
+       their counts, block-complete never comes and the solver waits.
+     - High
+     - ``net_in_ready`` is low outside FOLD at a packet boundary, so early
+       packets wait in the network (section 6.1). The sequence number drops
+       stale packets.
+     - ``test=errors`` (packets offered before FOLD)
+   * - DR-16
+     - The minimum core reset is shorter than a ``pclk`` period. An APB write
+       of FOLD raises its request, the core carries it out, and ``rst_n``
+       is then low between two ``pclk`` edges. The core clears its phase and
+       acknowledge while the request stays high, so after the reset it
+       carries out the command again and the access reports success.
+     - Medium
+     - The APB side sees the core reset through a reset synchronizer that
+       is asserted asynchronously, so even a short core reset ends the access
+       with ``apb_pslverr``. After its reset the core carries out no request
+       until it has seen the request low (section 12.2).
+     - ``test=reset_both`` (core reset in each cycle of an APB access)
+
+3. Review of the changed plan
+=============================
+
+The findings of the review of the changed specification follow in table
+form.
