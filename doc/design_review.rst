@@ -235,3 +235,96 @@ specification.
 
 The findings of the review of the changed specification follow in table
 form.
+The changed plan is the specification with the fixes above, reviewed by the
+same rules with only the requirements and the specification (sections 7.1,
+7.2 and 14 were not yet written then).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-17
+     - A z-face flit at dz = -1, x = 0, k = 0 has its words in bank 0
+       (pair 0) and bank 3 (pair 1). The rule that both words of a flit lie
+       in one bank pair is false for every z-face flit, and a design built
+       on it writes them to the wrong banks.
+     - High
+     - Section 5 states that the two words have opposite parity and that a
+       z-face flit spans two neighbouring pairs. Each half of a request
+       carries its own pair (section 7.1.2). Consecutive flits of a walk
+       still use four different banks.
+     - ``test=workload``, ``test=banked`` (z-face packets checked against
+       the model)
+   * - DR-18
+     - STOP in FOLD while packet 10 is 5 flits in. The phase is IDLE at
+       once, the solver writes the new own charge, and the remaining 27
+       flits then add onto it. A FOLD command at that point would count
+       them in the new fold.
+     - High
+     - STATUS.INGRESS_BUSY and STATUS.UNFOLD_BUSY show a packet still in
+       progress after STOP. FOLD and UNFOLD are refused while either is set,
+       and software waits for INGRESS_BUSY to clear before writing the grid
+       (section 3).
+     - ``test=apb``, ``test=errors``
+   * - DR-19
+     - At 128 entries the block x[4:2] = 3, y[3:1] = 1 lies in the y halo
+       but not at either end of the y block range. Read as "block at either
+       end", its expected count is 4 instead of 16, and the counts sum to
+       1,376 rather than 1,856.
+     - Medium
+     - Section 8 defines the halo test by coordinates (x 0 to 3 or 28 to 31,
+       y 0 to 3 or 12 to 15) and lists the counts per size.
+     - model self-test (counts sum to 1,856), ``test=workload``
+   * - DR-20
+     - A core reset shorter than a ``pclk`` period: no ``pclk`` edge sees it,
+       the core samples the request again after the reset and carries out
+       the write a second time.
+     - High
+     - As DR-16, with both halves stated in section 12.2: the
+       asynchronously asserted synchronizer on the APB side, and the core
+       carrying out nothing until it has seen the request low.
+     - ``test=reset_both``
+   * - DR-21
+     - A header is captured at an edge while the unit behind it has its gate
+       closed, and payload flit 0 overwrites it one cycle later because
+       ``net_in_ready`` stays high.
+     - Medium
+     - The ingress gate is open throughout FOLD, and a gated unit takes a
+       transfer from a capture register only at an edge where its gate is
+       open. The solver port runs on the ungated clock.
+     - ``test=quarter``, ``test=solver``
+   * - DR-22
+     - The tracker's all-complete pulse reaches a gated register unit two
+       edges late and is lost, so FOLD never ends.
+     - Medium
+     - The register file runs on the ungated clock. Pulses between gated
+       units are registers that the sender clears on its own clock while its
+       busy holds its consumers' gates open.
+     - ``test=workload`` (FOLD_DONE), ``test=quarter``
+   * - DR-23
+     - A core reset in mid-packet leaves the rest of the packet in the
+       network, and after the next FOLD its first flit is parsed as a
+       header.
+     - Medium
+     - Section 6.1 states that the network interface is reset with the core
+       or restarts the packet. No change in the engine.
+     - ``test=reset_core``
+   * - DR-24
+     - The APB address, write data and read data buses cross between the
+       clocks but are not listed as crossings.
+     - Low
+     - They are held stable by the four-phase handshake (section 11) and
+       listed as qualified crossings in the sign-off configuration.
+     - sign-off crossings check
+   * - DR-25
+     - If the two buffer SRAMs alternated per packet, a block whose last
+       flit is flit 1 of a 32-flit packet would wait 31 cycles, over the
+       13-cycle limit.
+     - Medium
+     - Section 6.1 states that slots alternate per flit.
+     - ``test=latency``

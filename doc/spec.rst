@@ -581,8 +581,9 @@ Offset   Name         Access  Fields
 =======  ===========  ======  =============================================================
 0x000    ID           RO      [31:0] 0x48464501
 0x004    CMD          WO      [1:0] command (section 3); reads return 0
-0x008    STATUS       RO      [1:0] phase, [2] INGRESS_BUSY, [3] UNFOLD_BUSY,
-                              [16:8] blocks complete
+0x008    STATUS       RO      [1:0] phase, [2] INGRESS_BUSY (outside FOLD),
+                              [3] UNFOLD_BUSY (outside UNFOLD), [16:8] blocks
+                              complete
 0x00C    SEQ          RW      [15:0] timestep sequence number
 0x010    ERROR        RW1C    [0] MALFORMED, [1] DUPLICATE, [2] STALE, [3] SOLVER_WRITE
 0x014    IRQ_ENABLE   RW      [0] FOLD_DONE, [1] UNFOLD_DONE, [2] ERROR

@@ -145,7 +145,9 @@ module hfe #(
     .err_solver_write (err_solver_write),
     .flit_added       (flit_added),
     .flit_dropped     (flit_dropped),
-    .blocks_complete  (blocks_complete)
+    .blocks_complete  (blocks_complete),
+    .ingress_busy     (busy_ingress),
+    .unfold_busy      (busy_unfold)
   );
 
   // ------------------------------------------------------------------
@@ -205,6 +207,7 @@ module hfe #(
     .clk              (clk),
     .rst_core_n       (rst_core_n),
     .phase            (phase),
+    .unfold_busy      (busy_unfold),
     .sol_req_valid    (sol_req_valid),
     .sol_req_ready    (req_ready_raw),
     .sol_req_write    (sol_req_write),
