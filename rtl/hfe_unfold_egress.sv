@@ -105,7 +105,7 @@ module hfe_unfold_egress (
 
   logic [255:0] header;
 
-  assign header = {232'd0, seq, header_fields[8*packet[0] +: 8]};
+  assign header = {232'd0, seq, packet[0] ? header_fields[15:8] : header_fields[7:0]};
 
   // ------------------------------------------------------------------
   // Egress register

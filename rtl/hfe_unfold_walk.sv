@@ -104,8 +104,14 @@ module hfe_unfold_walk (
 
   // Header fields by buffer, kept until the packet starts draining
   always_ff @(posedge clk) begin
-    if (start) begin
-      header_fields[8*next_packet[0] +: 8] <= {slab, code};
+    if (start && !next_packet[0]) begin
+      header_fields[7:0] <= {slab, code};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && next_packet[0]) begin
+      header_fields[15:8] <= {slab, code};
     end
   end
 
