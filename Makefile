@@ -1,0 +1,134 @@
+# =====================================================================
+# Makefile    Build targets of the halo fold and unfold engine
+# =====================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SHELLFLAGS := -euo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+.PHONY: all
+all: place
+
+# ---------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------
+
+# Murphi models of the accumulator's ordering protocol, outside CI
+.PHONY: model
+model:
+	bash formal/run_models.sh build/model
+	bash formal/run_models.sh --bad build/model_bad
+
+# Reference model self-test and the generated bench cases
+.PHONY: cases
+cases:
+	python3 model/hfe_model.py --selftest
+	python3 model/make_cases.py --check
+
+# ---------------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------------
+
+# The bench and its mutants on the RTL, as CI runs them
+.PHONY: bench
+bench: cases
+	signoff run signoff/hfe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+
+# ---------------------------------------------------------------------
+# Physical design
+# ---------------------------------------------------------------------
+
+FLOW_BUILD := build/flow
+RESULTS    := $(FLOW_BUILD)/results/hfe
+STAMPS     := $(FLOW_BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS after the design settings, so the
+# list is given on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+    RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+    LOG_DIR=$(CURDIR)/$(FLOW_BUILD)/logs/hfe \
+    REPORTS_DIR=$(CURDIR)/$(FLOW_BUILD)/reports/hfe \
+    OBJECTS_DIR=$(CURDIR)/$(FLOW_BUILD)/objects/hfe \
+    DONT_USE_CELLS='$(DONT_USE)'
+
+# A stage depends on the content of its scripts, not on their dates: the
+# stamp of a file changes only when its checksum does.
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis: ORFS follows the RTL itself, and is started afresh when its
+# own settings or script change.
+SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc design.json)
+
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS) FORCE
+	@if [ -n "$(filter $(SYNTH_INPUTS),$?)" ]; then $(ORFS) clean_synth; fi
+	$(ORFS) synth
+	cmp -s $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v || cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+# Own stages: name, input database, script, further inputs
+define stage
+$(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb $(call stamp,flow/$(3).tcl flow/common.tcl flow/config.mk $(4))
+	$$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(3).tcl RUN_LOG_NAME_STEM=$(1)
+endef
+
+CONSTRAINTS := constraints/hfe_func.sdc constraints/hfe_common.sdc
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call stage,2_2_macros,2_1_floorplan,macros))
+$(eval $(call stage,2_3_pins,2_2_macros,pins))
+$(eval $(call stage,2_4_pdn,2_3_pins,pdn))
+$(eval $(call stage,2_5_scan,2_4_pdn,scan))
+$(eval $(call stage,3_1_global_place,2_5_scan,global_place,$(CONSTRAINTS)))
+$(eval $(call stage,3_2_place,3_1_global_place,place,$(CONSTRAINTS)))
+
+.PHONY: synth floorplan macros pins pdn scan global-place place
+synth:        $(RESULTS)/1_synth.odb
+floorplan:    $(RESULTS)/2_1_floorplan.odb
+macros:       $(RESULTS)/2_2_macros.odb
+pins:         $(RESULTS)/2_3_pins.odb
+pdn:          $(RESULTS)/2_4_pdn.odb
+scan:         $(RESULTS)/2_5_scan.odb
+global-place: $(RESULTS)/3_1_global_place.odb
+place:        $(RESULTS)/3_2_place.odb
+
+# Constraints and taps on the placed block
+.PHONY: early
+early: $(RESULTS)/3_2_place.odb
+	signoff run signoff/hfe.toml --early $<
+
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_2_place.odb
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan $(RESULTS)/2_1_floorplan.odb --placed $<
+
+# Supply feed points of the bumps, for [power] in signoff/hfe.toml
+.PHONY: bump-sources
+bump-sources: $(RESULTS)/2_4_pdn.odb
+	python3 flow/bump_sources.py $<
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+# The test command of CI: bench and mutants, the flow through placement,
+# the early sign-off and the floorplan rules
+.PHONY: test
+test: bench place early check-floorplan

@@ -1,0 +1,43 @@
+# =====================================================================
+# common.tcl    Loading and saving of the flow's own stages
+# =====================================================================
+
+proc load_stage {odb} {
+  source $::env(PLATFORM_TCL)
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(RESULTS_DIR)/$odb
+  read_constraints $::env(FUNC_SDC)
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # M8 and M9 carry only the supply mesh. The platform gives them no
+  # resistance, which stops the grid analysis (PSM-0021).
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# A name that matches nothing is only a warning in the timer, so any
+# warning while the constraints are read stops the stage.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $messages found]} {
+    error "$sdc: $found"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
