@@ -276,6 +276,8 @@ module hfe_tb;
   logic [15:0] out_seq;
   longint     out_first_edge;
   longint     out_last_edge;
+  bit         out_stalled;
+  bit         out_hold_final;
 
   // APB master and monitor
   localparam int AP_IDLE   = 0;
@@ -606,6 +608,8 @@ module hfe_tb;
     out_seq           = '0;
     out_first_edge    = -1;
     out_last_edge     = -1;
+    out_stalled       = 1'b0;
+    out_hold_final    = 1'b0;
     ap_state          = AP_IDLE;
     ap_go             = 1'b0;
     ap_write          = 1'b0;
@@ -1100,6 +1104,12 @@ module hfe_tb;
       RDY_RANDOM: net_out_ready = chance(60);
       default:    net_out_ready = 1'b0;
     endcase
+    if (out_hold_final && out_count == OUT_FLITS - 1) begin
+      net_out_ready = 1'b0;
+    end
+    if (!net_out_ready) begin
+      out_stalled = 1'b1;
+    end
   endtask
 
   task automatic core_drive();
@@ -1602,6 +1612,7 @@ module hfe_tb;
     out_first_edge = -1;
     out_expect     = 1'b1;
     chk_out_idle   = 1'b0;
+    out_stalled    = 1'b0;
     command(CMD_UNFOLD, 1'b1);
     chk_req_ready_low = out_count < OUT_FLITS;
   endtask
@@ -1616,6 +1627,10 @@ module hfe_tb;
     if (out_count < OUT_FLITS) begin
       fail($sformatf("%s: unfold stops after %0d flits", where, out_count));
       finish_run();
+    end
+    if (!out_stalled && out_last_edge - out_first_edge + 1 != OUT_FLITS) begin
+      fail($sformatf("%s: 1,920 flits take %0d cycles with net_out_ready high", where,
+                     out_last_edge - out_first_edge + 1));
     end
     wait_irq(400, where);
     reg_read(REG_IRQ_STATUS, status);
@@ -1680,17 +1695,66 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // test=latency: block-complete latency on an empty pipeline
+  // test=latency: block-complete latency, STATUS at pauses in the fold
   // ------------------------------------------------------------------
 
+  // Ingress paused and the pipeline drained, so STATUS must count exactly
+  // the blocks reported so far, and FOLD must hold until the last one.
+  task automatic check_status_blocks(input string where);
+    logic [31:0] status;
+    logic [31:0] irq;
+    wait_quiet(64);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ_STATUS, irq);
+    if (int'(status[16:8]) != blk_reports) begin
+      fail($sformatf("%s: STATUS counts %0d complete blocks, %0d reported on blk_done", where,
+                     status[16:8], blk_reports));
+    end
+    if (blk_reports < BLOCKS && int'(status[1:0]) != PH_FOLD) begin
+      fail($sformatf("%s: phase %0d with %0d of %0d blocks reported", where, status[1:0],
+                     blk_reports, BLOCKS));
+    end
+    if (blk_reports < BLOCKS && irq[0]) begin
+      fail($sformatf("%s: FOLD_DONE set with %0d of %0d blocks reported", where, blk_reports,
+                     BLOCKS));
+    end
+  endtask
+
   task automatic test_latency();
+    int seen;
+    int paused;
     load_param("latency");
     load_stream("latency");
     load_grid("latency_charge", 1'b1);
     load_grid("latency_grid", 1'b0);
     bring_up(16'(param[1]), IRQ_FOLD_DONE);
     write_grid("own charge");
-    run_fold(0, IN_LATENCY, "latency fold");
+
+    // pause after the first reports, every eighth one and the last ones
+    start_ingress(seg_word(0, 0), seg_word(0, 1), IN_OFF);
+    fold_command(seg_word(0, 0));
+    in_mode = IN_LATENCY;
+    seen    = 0;
+    paused  = 0;
+    while (in_idx < seg_word(0, 1) || blk_reports < seg_word(0, 5)) begin
+      @(tick);
+      if (blk_reports != seen) begin
+        seen = blk_reports;
+        if (seen < 8 || seen % 8 == 3 || seen > BLOCKS - 4) begin
+          in_mode = IN_OFF;
+          check_status_blocks($sformatf("latency fold, pause %0d", paused));
+          seen = blk_reports;
+          paused++;
+          in_mode = IN_LATENCY;
+        end
+      end
+      if (cycle > first_accept_edge + 40000 && first_accept_edge > 0) begin
+        fail($sformatf("latency fold: %0d of %0d flits and %0d reports after 40,000 cycles",
+                       in_idx, seg_word(0, 1), blk_reports));
+        finish_run();
+      end
+    end
+    $display("latency: STATUS checked at %0d pauses", paused);
     wait_fold_done("latency fold");
     check_segment(0, 1'b1, "latency fold");
     for (int b = 0; b < BLOCKS; b++) begin
@@ -1734,7 +1798,7 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // test=unfold: full unfold, then back-pressure and STOP
+  // test=unfold: full unfold, back-pressure and STOP, held last flit
   // ------------------------------------------------------------------
 
   task automatic fold_to_solve(input string where);
@@ -1748,6 +1812,7 @@ module hfe_tb;
     int          packets_at_start;
     int          packets_at_end;
     int          stop_after;
+    longint      limit;
     load_param("workload");
     load_stream("workload");
     load_grid("unfold_potential", 1'b1);
@@ -1790,6 +1855,38 @@ module hfe_tb;
     phase_expect(PH_IDLE, "phase after STOP");
     reg_expect(REG_IRQ_STATUS, IRQ_UNFOLD_DONE, 32'h0, "UNFOLD_DONE after STOP");
     wait_clk(300);
+
+    // third timestep, STOP in SOLVE and a new fold, then the last flit
+    // of the unfold held at net_out
+    fold_to_solve("third fold");
+    command(CMD_STOP, 1'b1);
+    phase_expect(PH_IDLE, "STOP in SOLVE");
+    fold_to_solve("fold after STOP in SOLVE");
+    write_grid("potential");
+    out_ready_mode = RDY_HIGH;
+    out_hold_final = 1'b1;
+    start_unfold(OUT_FULL, 16'(param[1]));
+    limit = cycle + 8000;
+    while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
+      @(tick);
+    end
+    if (out_count != OUT_FLITS - 1) begin
+      fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
+      finish_run();
+    end
+    wait_clk(200);
+    reg_expect(REG_STATUS, 32'h3, PH_UNFOLD, "phase while the last flit waits for net_out_ready");
+    reg_expect(REG_IRQ_STATUS, IRQ_UNFOLD_DONE, 32'h0,
+               "UNFOLD_DONE while the last flit waits for net_out_ready");
+    if (sp_irq) begin
+      fail("apb_irq high while the last flit waits for net_out_ready");
+    end
+    if (out_count != OUT_FLITS - 1) begin
+      fail("last egress flit taken while net_out_ready is low");
+    end
+    out_hold_final = 1'b0;
+    wait_unfold_done("unfold with the last flit held");
+    wait_clk(100);
   endtask
 
   // ------------------------------------------------------------------
@@ -2527,12 +2624,14 @@ module hfe_tb;
   // Main
   // ------------------------------------------------------------------
 
-  localparam string TESTS [12] = '{"workload", "banked", "latency", "quarter", "unfold", "solver",
-                                   "apb", "errors", "hazard", "reset_core", "reset_apb",
-                                   "reset_both"};
-
   bit started;
-  bit known;
+
+  function automatic bit known_test(input string name);
+    return name == "workload" || name == "banked" || name == "latency" || name == "quarter"
+        || name == "unfold" || name == "solver" || name == "apb" || name == "errors"
+        || name == "hazard" || name == "reset_core" || name == "reset_apb"
+        || name == "reset_both";
+  endfunction
 
   initial begin : main
     started = 1'b0;
@@ -2556,13 +2655,7 @@ module hfe_tb;
       rand_state = 32'h1;
     end
     load_common();
-    known = 1'b0;
-    foreach (TESTS[i]) begin
-      if (test_name == TESTS[i]) begin
-        known = 1'b1;
-      end
-    end
-    if (!known) begin
+    if (!known_test(test_name)) begin
       fail({"unknown test '", test_name, "'"});
       finish_run();
     end
