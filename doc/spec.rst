@@ -22,26 +22,26 @@ sign-off holds it to are listed in section 14.
 
 The engine has these units.
 
-========================  ============  ==================================================
-Unit                      Instance      Contents
-========================  ============  ==================================================
-Ingress parser            ``u_ingress`` input register, framing checks, 128-flit packet
-                                        buffer (``pb0``, ``pb1``), header decode, flit
-                                        address generator
-Bank scheduler and        ``u_accum``   issue arbiter, hazard tracking, eight 32-bit
-accumulator                             lanes, write buffers, forwarding, retirement
-Owned grid                ``u_grid``    banks ``g0`` to ``g7``, SRAM input registers,
-                                        bank multiplexers
-Tag tracker               ``u_tracker`` ``TRACKER_ENTRIES`` block counters, expected
-                                        counts, block-complete register
-Unfold generator and      ``u_unfold``  slab walk, staging SRAMs ``st0`` and ``st1``,
-packetizer                              header insertion, egress register
-Solver port               ``u_solver``  request capture, response queue
-APB register file         ``u_regs``    APB slave, request and acknowledge crossing,
-                                        control and status registers
-Clocking                  ``u_clocks``  root clock gates, enable registers, reset
-                                        synchronizers
-========================  ============  ==================================================
+========================  ===============  ==================================================
+Unit                      Instance         Contents
+========================  ===============  ==================================================
+Ingress parser            ``u_ingress``    input register, framing checks, 128-flit packet
+                                           buffer (``pb0``, ``pb1``), header decode, flit
+                                           address generator
+Bank scheduler and        ``u_accum``      issue arbiter, hazard tracking, eight 32-bit
+accumulator                                lanes, write buffers, forwarding, retirement
+Owned grid                ``u_grid``       banks ``g0`` to ``g7``, SRAM input registers,
+                                           bank multiplexers
+Tag tracker               ``u_tracker``    ``TRACKER_ENTRIES`` block counters, expected
+                                           counts, block-complete register
+Unfold generator and      ``u_unfold``     slab walk, staging SRAMs ``st0`` and ``st1``,
+packetizer                                 header insertion, egress register
+Solver port               ``u_solver``     request capture, response queue
+APB register file         ``u_regs``       APB slave, request and acknowledge crossing,
+                                           control and status registers
+Clocking                  ``u_clocks``     root clock gates, enable registers, reset
+                                           synchronizers
+========================  ===============  ==================================================
 
 2. Ports
 ========
@@ -433,7 +433,7 @@ pair and the same address. Solver writes are sources like sums. Solver reads
 write nothing and are never a source.
 
 7.1.4 Write buffers and issue stall
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has a write buffer of three entries (address,
 data and a fold flag), kept in arrival order. In every cycle a bank with no
@@ -452,7 +452,7 @@ stalled too. The entries and the due sums are registered at the start of the
 cycle, so the rule needs no request field.
 
 7.1.5 Retirement and commit tokens
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Fold flits retire in issue order through a retirement FIFO
 of eight entries (the pairs of both halves and the block index), allocated
@@ -493,7 +493,83 @@ or retirement entry is held, or ``tok_valid`` or ``srsp_valid`` is set.
 7.2 Ordering model
 ------------------
 
-(Results of the Murphi models.)
+The ordering protocol of section 7.1 is checked by two Murphi models in
+``formal/``, which ``formal/run_models.sh`` generates with rumur, compiles
+and runs. Both run cycle by cycle against a sequential model and check the
+properties listed below.
+
+==================  ===========================================================
+Property            Check
+==================  ===========================================================
+data                every sum and solver read equals the sequential value, and
+                    a drained grid holds the sequential value in every word
+order               commit tokens in issue order, at most one per cycle, each
+                    at or after the landing of its flit's last write
+ownership           at most one access per bank per cycle
+write buffers       never more than three entries
+progress            with no new request every cycle lowers a rank until the
+                    pipeline is empty, so no state deadlocks or stalls forever
+==================  ===========================================================
+
+``hfe_messages.m`` holds the messages between the scheduler, the banks, the
+tracker and the solver port (read issue, read data, write, commit token and
+read response), and each receiver asserts that it expects the message it
+gets. The scheduler keeps its requests in issue order and applies the rules
+in their plain form. A read takes the sum of the youngest older writer whose
+write had not landed when the bank performed the read, and the oldest fold
+flit whose writes have all landed sends the token. It has two banks of one
+word each.
+
+``hfe_pipeline.m`` holds the stage registers, distance flags, kept values,
+the three-entry write buffers with their search, the grid input and read
+data registers, the retirement FIFO of eight entries and the per-bank write
+counts, exactly as in section 7.1. It has two banks and three words (two in
+the even bank, one in the odd bank). The requests are fold flits on both
+banks, on the even bank alone or outside the model, solver reads and solver
+writes. Fold flits come only in fold and solver writes only outside it, as
+section 9 requires, and fold ends only once every fold flit has retired. The
+search reaches the review cases DR-01 (distances 1 to 6, and distance 4
+with the write deferred by a read), DR-03 (two flits complete in one cycle),
+DR-04 (a full buffer with a sum due) and solver reads on a bank whose buffer
+holds sums or is full.
+
+Both models keep every value relative to the sequential value of its word
+(sums modulo 4, a fold flit adding 1 and a solver write adding 2), so the
+value of a drained word is 0 and the state space does not grow with the
+history. The results below were measured with four threads.
+
+==================  ============  ============  ========  =================
+Model               States        Rules fired   Time      Result
+==================  ============  ============  ========  =================
+``hfe_messages``    3,429,292     13,183,206    174 s     no error
+``hfe_pipeline``    2,053,992     8,893,852     71 s      no error
+==================  ============  ============  ========  =================
+
+With ``--bad`` the script removes the distance-3 source from a copy of the
+pipeline model, which then fails within the first 20,000 states (the count
+depends on the thread timing). Its trace is a fold flit or solver request
+that reads a word three issue slots after another request wrote it.
+
+The models leave out the following.
+
+* Fold flits on the odd bank alone. The odd bank therefore never lags the
+  even bank for one flit, and the count check of the odd bank at
+  retirement is covered only because both banks use the same logic.
+* Solver writes during fold, and solver requests on banks outside the
+  model.
+* The holding register and the priority of solver requests at the entry.
+  Any request may issue in any cycle that the stall rule allows, which
+  covers every order the entry can produce.
+* The 32-bit lane values, the lane exchange and the block index.
+* More than two words in a bank, and the pointer arithmetic of the
+  retirement FIFO, which the model keeps as a shift register.
+
+The models decided two points of section 7.1. A held write-buffer entry
+always comes with a stage request, a retirement entry or a pending response
+(an invariant of ``hfe_pipeline.m``), so the buffer term of ``busy`` is
+redundant. The RTL keeps it as the gating rule of section 12.1 states it,
+and a mutant of that term cannot be seen by any test. A liveness property was too slow for rumur at these sizes, so
+progress is checked by the rank assertion on every quiet cycle instead.
 
 8. Tag tracker and block-complete
 =================================

@@ -56,8 +56,31 @@ select. The bench then passed in both readings.
 ============
 
 Six mutants survived within the bars (26 of 30 and 14 of 20 are needed).
-They are listed by the command as survivors 16, 25, 95, 101, 102 and 111, in
-the clock gate enable, the tracker's phase compare, a write-buffer counter
-of bank 5, the end-of-packet detect and look-ahead of the egress, and the
-STATUS block count. Each gets a bench check, and the next run records
-whether it is caught.
+Each was then applied by hand to a copy of the RTL and run against a
+stronger bench. The outcome is listed below.
+
+========  ==========================================  ===================================
+Mutant    Place and change                            Outcome
+========  ==========================================  ===================================
+101       egress end of packet without valid and      caught: ``test=unfold`` holds the
+          ready                                       last flit and checks the phase
+102       egress look-ahead stuck at 0                caught: 1,920 flits must take 1,920
+                                                      cycles in every unfold
+111       STATUS block count, one bit inverted        caught: ``test=latency`` compares
+                                                      STATUS with the reports
+16        ingress gate enable, reset term inverted    not visible at the ports: the gate
+                                                      is then open outside reset, and in
+                                                      reset the ingress still gets at
+                                                      least one edge
+25        tracker phase compare, one bit stuck        not visible at the ports: only the
+                                                      tracker's gate gets extra edges, and
+                                                      the one state it would miss lasts a
+                                                      single cycle after SOLVE
+95        bank 5 write counter, retire inverted       not visible at the ports: the
+                                                      counter is only tested for zero and
+                                                      never exceeds 8 of its 16 values
+========  ==========================================  ===================================
+
+The three that stay are a weakness of the bench that no port-level test
+reaches. They are listed here and in the README, and the next mutant run
+(a new draw) records whether the new checks hold.

@@ -58,11 +58,22 @@ CLOCK_CENTRE_UM = 2.0
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.seen = set()
 
     def result(self, name, problems, summary):
-        if problems:
+        key = f"floorplan.{name}"
+        self.seen.add(key)
+        if problems and key in self.pending:
+            self.open += 1
+            print(f"OPEN  {name}: {summary} (pending: {self.pending[key]})")
+        elif key in self.pending:
+            self.failed += 1
+            print(f"FAIL  {name}: passes, so its row {key} in the pending list must be removed")
+        elif problems:
             self.failed += 1
             print(f"FAIL  {name}: {summary}")
             for problem in problems[:10]:
@@ -71,6 +82,21 @@ class Report:
                 print(f"        and {len(problems) - 10} more")
         else:
             print(f"PASS  {name}: {summary}")
+
+
+# Rows of the pending list that belong to this script: 'floorplan.NAME reason'
+def read_pending(path):
+    pending = {}
+    if not os.path.exists(path):
+        return pending
+    with open(path) as file:
+        for line in file:
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan."):
+                if len(words) < 2:
+                    sys.exit(f"error: pending row {words[0]} has no reason")
+                pending[words[0]] = words[1].strip()
+    return pending
 
 
 def read_settings(path):
@@ -504,9 +530,10 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--floorplan", required=True, help="database after the floorplan stage")
     parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     settings = read_settings(args.config)
     check_settings(report, settings)
 
@@ -524,9 +551,16 @@ def main():
     check_layers(report, db, block)
     check_grid(report, db, block)
 
+    for key in sorted(set(report.pending) - report.seen):
+        report.failed += 1
+        print(f"FAIL  pending row {key} names no check")
+
     if report.failed:
         print(f"check_floorplan: {report.failed} checks failed")
         sys.exit(1)
+    if report.open:
+        print(f"check_floorplan: all checks passed but {report.open} open on the pending list")
+        return
     print("check_floorplan: all checks passed")
 
 

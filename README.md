@@ -45,6 +45,13 @@ measured figures are listed below with the run that gave them (see
 Power and IR figures will rest on the typical-only SRAM models and are
 therefore estimates when they are measured.
 
+Open items stand in `signoff/pending`, one row each. The project's own
+floorplan check (`scripts/check_floorplan.py`) reads the rows whose keys
+start with `floorplan.` and reports them as open: for now the scan enables
+and the chains, since the chain stitching stage is not yet in the flow. The
+bench leaves three mutant survivors that no port-level test can see
+(`runs/bench-1.rst`).
+
 ## Building and testing
 
 The project needs these tools installed on the machine: the `signoff`
