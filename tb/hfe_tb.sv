@@ -359,7 +359,7 @@ module hfe_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Flit helpers
+  // Flit functions
   // ------------------------------------------------------------------
 
   function automatic logic [31:0] meta_of(input int entry);
