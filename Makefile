@@ -93,9 +93,10 @@ $(eval $(call stage,2_3_pins,2_2_macros,pins))
 $(eval $(call stage,2_4_pdn,2_3_pins,pdn))
 $(eval $(call stage,2_5_scan,2_4_pdn,scan))
 $(eval $(call stage,3_1_global_place,2_5_scan,global_place,$(CONSTRAINTS)))
-$(eval $(call stage,3_2_place,3_1_global_place,place,$(CONSTRAINTS)))
+$(eval $(call stage,3_2_scan_chains,3_1_global_place,scan_chains))
+$(eval $(call stage,3_3_place,3_2_scan_chains,place,$(CONSTRAINTS)))
 
-.PHONY: synth floorplan macros pins pdn scan global-place place
+.PHONY: synth floorplan macros pins pdn scan global-place scan-chains place
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_1_floorplan.odb
 macros:       $(RESULTS)/2_2_macros.odb
@@ -103,15 +104,16 @@ pins:         $(RESULTS)/2_3_pins.odb
 pdn:          $(RESULTS)/2_4_pdn.odb
 scan:         $(RESULTS)/2_5_scan.odb
 global-place: $(RESULTS)/3_1_global_place.odb
-place:        $(RESULTS)/3_2_place.odb
+scan-chains:  $(RESULTS)/3_2_scan_chains.odb
+place:        $(RESULTS)/3_3_place.odb
 
 # Constraints and taps on the placed block
 .PHONY: early
-early: $(RESULTS)/3_2_place.odb
+early: $(RESULTS)/3_3_place.odb
 	signoff run signoff/hfe.toml --early $<
 
 .PHONY: check-floorplan
-check-floorplan: $(RESULTS)/3_2_place.odb
+check-floorplan: $(RESULTS)/3_3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan $(RESULTS)/2_1_floorplan.odb --placed $<
 

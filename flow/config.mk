@@ -21,7 +21,6 @@ export NUM_CORES     = 4
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 export FUNC_SDC      = $(PROJECT_DIR)/constraints/hfe_func.sdc
-export SHIFT_SDC     = $(PROJECT_DIR)/constraints/hfe_shift.sdc
 
 # Synthesis reads only the clocks, so that an edit of the constraints
 # does not start it again.
@@ -36,8 +35,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Synthesis
 # ---------------------------------------------------------------------
 
-# Slow corner, no adder map and no ABC pass inside synth: the final
-# ABC run then maps the whole logic for delay at the slow corner.
+# Mapping is done once, by the final ABC run against the slow corner.
+# The flops and clock buffers take LVT, the first Vt named.
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
@@ -52,6 +51,7 @@ export CLOCK_GATE_MIN_FLOPS   = 4
 # Floorplan and placement
 # ---------------------------------------------------------------------
 
+# The aspect ratio is height over width of the plan (205 by 215 um).
 export CORE_UTILIZATION      = 54
 export CORE_ASPECT           = 0.9535
 export CORE_MARGIN           = 2.16

@@ -5,10 +5,10 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 2_5_scan.odb
 
-# The scan enable reaches every flop and clock gate. Under the case
-# analysis of functional mode the resizer would leave it unbuffered, so
-# it is freed while the placement buffers its net.
-unset_case_analysis [get_ports scan_en]
+# The resizer leaves nets under case analysis alone, so the scan ports
+# are freed while the ports are buffered and the placement repairs nets.
+# The scan enable reaches every flop and clock gate.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Synthesis buffers go, so that the resizer buffers the placed nets anew.
 remove_buffers

@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 arrays stand 34 nm apart, where the rules want 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-# Likewise the default V8 arrays break the wide-wire cut rules.
+# The default V8 arrays fail the kit's GDS wire check, so they are spaced too.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------

@@ -13,7 +13,7 @@ try:
 except ImportError:
     # The database reader comes with OpenROAD, so the script runs itself
     # again inside it.
-    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
 # ---------------------------------------------------------------------
 # Rules
