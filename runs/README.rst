@@ -21,9 +21,11 @@ Run           RTL commit  Stage reached    WNS (ps)  TNS (ps)  Hold      Overflo
 bench-1       a5dbd93     RTL bench        n/a       n/a       n/a       n/a         n/a    n/a
 place-1       a5dbd93     placement        0.0       0.0       +13.9     not routed  n/a    25,642
 bench-2       8dd44c7     RTL bench        n/a       n/a       n/a       n/a         n/a    n/a
+place-2       d621d30     placement        +1.0      0.0       +13.7     not routed  n/a    25,698
 ============  ==========  ===============  ========  ========  ========  ==========  =====  ============
 
-The records of these runs are ``bench-1.rst`` and ``place-1.rst``. Run
+The records of these runs are ``bench-1.rst``, ``place-1.rst`` and
+``place-2.rst``. Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
 which ``bench-1.rst`` explains. The

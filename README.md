@@ -25,7 +25,7 @@ measured figures are listed below with the run that gave them (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 0.909 ns | setup met at placement, worst slack +2.9 ps (ideal clocks) | place-1, a5dbd93 |
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 0.909 ns | setup met at placement with chains stitched (ideal clocks), see place-2 | place-2 |
 | Fold, random order | >= 500 flits per kcycle | 966.7 | bench-1, a5dbd93 |
 | Fold, banked stream | >= 1000 flits per kcycle | 1000 | bench-1 |
 | Unfold | >= 1000 flits per kcycle | 1000 | bench-1 |
@@ -45,12 +45,13 @@ measured figures are listed below with the run that gave them (see
 Power and IR figures will rest on the typical-only SRAM models and are
 therefore estimates when they are measured.
 
-Open items stand in `signoff/pending`, one row each. The project's own
-floorplan check (`scripts/check_floorplan.py`) reads the rows whose keys
-start with `floorplan.` and reports them as open: for now the scan enables
-and the chains, since the chain stitching stage is not yet in the flow. The
-bench leaves three mutant survivors that no port-level test can see
-(`runs/bench-1.rst`).
+Open items stand in `signoff/pending`, one row each, when there are any;
+the project's own floorplan check (`scripts/check_floorplan.py`) reads the
+rows whose keys start with `floorplan.` and reports them as open. None is
+listed now: the scan chains are stitched after global placement (eight
+`clk` chains and one `pclk` chain), and every floorplan and scan rule
+passes. The bench leaves three mutant survivors that no port-level test can
+see (`runs/bench-1.rst`).
 
 ## Building and testing
 
