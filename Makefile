@@ -32,10 +32,10 @@ cases:
 # Bench
 # ---------------------------------------------------------------------
 
-# The bench and its mutants on the RTL, as CI runs them
+# The bench, its coverage and its mutants on the RTL, as CI runs them
 .PHONY: bench
 bench: cases
-	signoff run signoff/hfe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	signoff run signoff/hfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 # ---------------------------------------------------------------------
 # Physical design
@@ -95,8 +95,18 @@ $(eval $(call stage,2_5_scan,2_4_pdn,scan))
 $(eval $(call stage,3_1_global_place,2_5_scan,global_place,$(CONSTRAINTS)))
 $(eval $(call stage,3_2_scan_chains,3_1_global_place,scan_chains))
 $(eval $(call stage,3_3_place,3_2_scan_chains,place,$(CONSTRAINTS)))
+$(eval $(call stage,4_1_cts,3_3_place,cts,$(CONSTRAINTS) flow/clock_report.tcl))
+$(eval $(call stage,5_1_global_route,4_1_cts,global_route,$(CONSTRAINTS)))
+$(eval $(call stage,5_2_route,5_1_global_route,detail_route,$(CONSTRAINTS)))
+$(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS)))
+$(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl))
 
-.PHONY: synth floorplan macros pins pdn scan global-place scan-chains place
+# GDS: the flow's merge of the final DEF with the cells' GDS. The fakeram
+# macros have an abstract only, so their cells stay empty.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
+
+.PHONY: synth floorplan macros pins pdn scan global-place scan-chains place cts global-route route eco final gds
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_1_floorplan.odb
 macros:       $(RESULTS)/2_2_macros.odb
@@ -106,6 +116,12 @@ scan:         $(RESULTS)/2_5_scan.odb
 global-place: $(RESULTS)/3_1_global_place.odb
 scan-chains:  $(RESULTS)/3_2_scan_chains.odb
 place:        $(RESULTS)/3_3_place.odb
+cts:          $(RESULTS)/4_1_cts.odb
+global-route: $(RESULTS)/5_1_global_route.odb
+route:        $(RESULTS)/5_2_route.odb
+eco:          $(RESULTS)/5_3_eco.odb
+final:        $(RESULTS)/6_final.odb
+gds:          $(RESULTS)/6_final.gds
 
 # Constraints and taps on the placed block
 .PHONY: early

@@ -49,7 +49,15 @@ reason = "scan chains are stitched after global placement"
 # Power
 # ---------------------------------------------------------------------
 
+# The sign-off workload is the full-rate fold. The idle and quarter-rate
+# windows of test=quarter are measured by the same check with -D load=,
+# from= and to= (scripts/power_ratios.py compares the three).
+[vars]
+load = "workload"
+from = "power_from_ns"
+to   = "power_to_ns"
+
 [power]
-workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+workload = "test=$load"
+from_ns  = "$from"
+to_ns    = "$to"
