@@ -95,8 +95,10 @@ $(eval $(call stage,2_5_scan,2_4_pdn,scan))
 $(eval $(call stage,3_1_global_place,2_5_scan,global_place,$(CONSTRAINTS)))
 $(eval $(call stage,3_2_scan_chains,3_1_global_place,scan_chains))
 $(eval $(call stage,3_3_place,3_2_scan_chains,place,$(CONSTRAINTS)))
-$(eval $(call stage,4_1_cts,3_3_place,cts,$(CONSTRAINTS) flow/clock_report.tcl))
-$(eval $(call stage,5_1_global_route,4_1_cts,global_route,$(CONSTRAINTS)))
+$(eval $(call stage,4_1_cts,3_3_place,cts,$(CONSTRAINTS)))
+$(eval $(call stage,4_2_clock_taps,4_1_cts,clock_taps,$(CONSTRAINTS) flow/clock_report.tcl))
+$(eval $(call stage,4_3_cts_repair,4_2_clock_taps,cts_repair,$(CONSTRAINTS) flow/clock_report.tcl))
+$(eval $(call stage,5_1_global_route,4_3_cts_repair,global_route,$(CONSTRAINTS)))
 $(eval $(call stage,5_2_route,5_1_global_route,detail_route,$(CONSTRAINTS)))
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS)))
 $(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl))
@@ -116,7 +118,7 @@ scan:         $(RESULTS)/2_5_scan.odb
 global-place: $(RESULTS)/3_1_global_place.odb
 scan-chains:  $(RESULTS)/3_2_scan_chains.odb
 place:        $(RESULTS)/3_3_place.odb
-cts:          $(RESULTS)/4_1_cts.odb
+cts:          $(RESULTS)/4_3_cts_repair.odb
 global-route: $(RESULTS)/5_1_global_route.odb
 route:        $(RESULTS)/5_2_route.odb
 eco:          $(RESULTS)/5_3_eco.odb
@@ -142,9 +144,58 @@ bump-sources: $(RESULTS)/2_4_pdn.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
 
+# Hand-off views: GDS, abstract, timing model at each corner, netlist,
+# parasitics and constraints
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	        VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS); \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/hfe.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/hfe.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/hfe.spef
+	cp constraints/hfe_func.sdc constraints/hfe_common.sdc constraints/hfe_shift.sdc $(VIEWS)/
+
 # ---------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------
+
+# The whole sign-off on the final layout, then the project's own checks
+# of what the command does not measure. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_THREADS := 4
+OWN_CHECKS := power-ratios design-metrics scan-sim reset-sim check-floorplan
+
+.PHONY: signoff signoff-run $(OWN_CHECKS) power-runs
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/hfe.toml -j $(SIGNOFF_THREADS) --out build/signoff/hfe
+
+# Power of the full-rate, idle and quarter-rate windows, by the same check
+power-runs: $(RESULTS)/6_final.odb
+	signoff run signoff/hfe.toml --only power -j $(SIGNOFF_THREADS) --out build/signoff/power_full
+	signoff run signoff/hfe.toml --only power -j $(SIGNOFF_THREADS) \
+	    -D load=quarter -D from=idle_from_ns -D to=idle_to_ns --out build/signoff/power_idle
+	signoff run signoff/hfe.toml --only power -j $(SIGNOFF_THREADS) \
+	    -D load=quarter -D from=quarter_from_ns -D to=quarter_to_ns --out build/signoff/power_quarter
+
+power-ratios: power-runs
+	python3 scripts/power_ratios.py --selftest
+	python3 scripts/power_ratios.py
+
+design-metrics: $(RESULTS)/6_final.odb
+	python3 scripts/design_metrics.py --bad --db $<
+	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
 
 # The test command of CI: bench and mutants, the flow through placement,
 # the early sign-off and the floorplan rules

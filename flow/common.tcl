@@ -2,10 +2,22 @@
 # common.tcl    Loading and saving of the flow's own stages
 # =====================================================================
 
-proc load_stage {odb} {
+# From the clock tree on, the stages time the slow and the fast corner
+# together. The SRAM macros have one typical view, read into both.
+proc load_stage {odb {corners single}} {
   source $::env(PLATFORM_TCL)
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {$corners eq "single"} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner fast $lib
+    }
   }
   read_db $::env(RESULTS_DIR)/$odb
   read_constraints $::env(FUNC_SDC)
@@ -15,6 +27,11 @@ proc load_stage {odb} {
   # resistance, which stops the grid analysis (PSM-0021).
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Clock trunks run on M5 from the tree on, so clock wires take its RC.
+  if {$corners ne "single"} {
+    set_wire_rc -clock -layer M5
+  }
 
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -40,4 +57,17 @@ proc um {dbu} {
 
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Fill, tap and spacer masters, which the netlist leaves out
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
 }

@@ -1,0 +1,212 @@
+# =====================================================================
+# clock_taps.tcl    SRAM and reset synchronizer clock taps
+# =====================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+load_stage 4_1_cts.odb corners
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set vt      $::env(PRIMARY_VT_TAG)
+
+# Each macro is clocked from a net of its own unit's tree, through a buffer
+# of its own beside that net's driver. The tap is chosen so that the clock
+# pin leads the mean of the registers that drive the macro's inputs by 60
+# to 100 ps at both corners. The lead gives the macro's inputs their hold
+# margin and its read path the time.
+set lead_low  60.0
+set lead_high 100.0
+set reach_um  150.0
+set trials    10
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+
+# Nets of a clock subtree below a net, through buffers and inverters only
+proc tree_nets {net} {
+  set found [list $net]
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|CKINV|INV)} $master]} continue
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL" && $next ni $found} {
+        lappend found $next
+        lappend waiting $next
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Late arrival at a pin at one corner
+proc late_arrival {pin corner} {
+  set arrival [clock_pin_arrival $pin]
+  if {![dict exists $arrival $corner max]} {
+    return ""
+  }
+  return [dict get $arrival $corner max]
+}
+
+proc distance_um {iterm_a iterm_b} {
+  set a [$iterm_a getBBox]
+  set b [$iterm_b getBBox]
+  return [um [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]]
+}
+
+# Registers behind each macro's inputs, and its candidate taps ranked by
+# the lead that their driver gives
+set macros {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [$macro getName]
+  set root_name [[odb::dbStringProperty_find $macro clock_net] getValue]
+  set clock_iterm [$macro findITerm clk]
+
+  set data_pins {}
+  foreach pin [get_pins -filter "direction == input" "$name/*"] {
+    if {![string match */clk [get_full_name $pin]]} {
+      lappend data_pins $pin
+    }
+  }
+  set register_pins [register_clock_pins [get_fanin -to $data_pins -startpoints_only -only_cells -flat]]
+  if {![llength $register_pins]} {
+    error "$name: no clocked register drives its inputs"
+  }
+  set register_mean [dict create]
+  foreach corner {slow fast} {
+    dict set register_mean $corner [mean [late_arrivals $register_pins $corner]]
+  }
+
+  set ranked {}
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set distance [distance_um $driver $clock_iterm]
+    if {$distance > $reach_um} continue
+    set arrival [late_arrival [sta_pin $driver] slow]
+    if {$arrival eq ""} continue
+    set lead [expr {[dict get $register_mean slow] - $arrival - 20.0 - 0.3 * $distance}]
+    lappend ranked [list [expr {abs($lead - $lead_high)}] $net $distance]
+  }
+  if {![llength $ranked]} {
+    error "$name: no net of the $root_name tree within $reach_um um of its clock pin"
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]]
+
+  # Own buffer, joined to each candidate in turn below
+  set buffer [odb::dbInst_create $block $tap_master "${name}_clock_tap"]
+  set tap_net [odb::dbNet_create $block "${name}_clock"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  $clock_iterm connect $tap_net
+  dict set macros $name [dict create buffer $buffer ranked $ranked means $register_mean score -1e9]
+}
+
+# Every macro tries its n-th candidate in round n, so that one parasitic
+# estimate serves all of them.
+proc join_tap {buffer net} {
+  [$buffer findITerm A] connect $net
+  lassign [[[driver_iterm $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+for {set round 0} {$round < $trials} {incr round} {
+  dict for {name entry} $macros {
+    set candidate [lindex [dict get $entry ranked] $round]
+    if {$candidate ne ""} {
+      join_tap [dict get $entry buffer] [lindex $candidate 1]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $macros {
+    set candidate [lindex [dict get $entry ranked] $round]
+    if {$candidate eq ""} continue
+    set leads {}
+    set score 1e9
+    foreach corner {slow fast} {
+      set lead [expr {[dict get $entry means $corner] - [late_arrival [sta::find_pin "$name/clk"] $corner]}]
+      lappend leads $lead
+      set score [expr {min($score, $lead - $lead_low, $lead_high - $lead)}]
+    }
+    if {$score > [dict get $entry score]} {
+      dict set macros $name score $score
+      dict set macros $name best [concat [lrange $candidate 1 2] $leads]
+    }
+  }
+}
+
+set tap_report [open $reports/4_2_clock_taps.rpt w]
+puts $tap_report [format "%-22s %-34s %6s %9s %9s %9s %9s" macro tap_net um slow_regs slow_lead fast_regs fast_lead]
+dict for {name entry} $macros {
+  lassign [dict get $entry best] net distance slow_lead fast_lead
+  join_tap [dict get $entry buffer] $net
+  puts $tap_report [format "%-22s %-34s %6.1f %9.1f %9.1f %9.1f %9.1f" $name [$net getName] $distance \
+      [dict get $entry means slow] $slow_lead [dict get $entry means fast] $fast_lead]
+}
+
+# ---------------------------------------------------------------------
+# Reset synchronizer launched early
+# ---------------------------------------------------------------------
+
+# The core reset leaves its synchronizer through about twenty levels of
+# logic into the pipeline registers and the unit clock gates, whose clock
+# pins lead the registers by the depth of the tree below them. The second
+# stage is therefore clocked from the ungated branch's delay chain, 250 ps
+# ahead of the register mean. Its first stage keeps its leaf, so the pair
+# still resolves over a full cycle and more. Hold on the short reset paths
+# is repaired in the next stage.
+set sync_lead 250.0
+set sync [$block findInst u_clocks.u_sync_core.u_stage2]
+set sync_iterm [$sync findITerm CLK]
+set register_mean [mean [late_arrivals [all_registers -clock clk -edge_triggered -clock_pins] slow]]
+set best ""
+set best_error 1e9
+foreach net [tree_nets [$block findNet clk]] {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || [distance_um $driver $sync_iterm] > 30.0} continue
+  set arrival [late_arrival [sta_pin $driver] slow]
+  if {$arrival eq ""} continue
+  set error [expr {abs($register_mean - $arrival - 20.0 - $sync_lead)}]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
+if {$best eq ""} {
+  error "No net of the clk tree within 30 um of the core reset synchronizer"
+}
+set sync_buffer [odb::dbInst_create $block $tap_master u_clocks.u_sync_core_clock_tap]
+set sync_net [odb::dbNet_create $block u_clocks.u_sync_core_clock]
+$sync_net setSigType CLOCK
+[$sync_buffer findITerm Y] connect $sync_net
+$sync_iterm connect $sync_net
+join_tap $sync_buffer $best
+estimate_parasitics -placement
+set sync_arrival [late_arrival [sta::find_pin u_clocks.u_sync_core.u_stage2/CLK] slow]
+puts $tap_report [format "%-22s %-34s %6s %9.1f %9.1f" u_clocks.u_sync_core [$best getName] "" $register_mean \
+    [expr {$register_mean - $sync_arrival}]]
+
+close $tap_report
+detailed_placement
+global_connect
+
+save_stage 4_2_clock_taps

@@ -1,0 +1,78 @@
+# =====================================================================
+# global_route.tcl    Global routing and repair on routed parasitics
+# =====================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 4_3_cts_repair.odb corners
+set_propagated_clock [all_clocks]
+
+set reports $::env(REPORTS_DIR)
+
+# ---------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------
+
+# Signals take M2 to M7. Clock nets start at M4, so that their long runs
+# stay on the layers whose RC the tree was built with.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+pin_access
+
+# Overflow stops the stage, after the database is saved for inspection.
+utl::teeStringBegin
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $reports/5_1_congestion.rpt
+set summary [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $summary -> overflow]} {
+  error "No congestion summary in the global router's output"
+}
+if {$overflow > 0} {
+  save_stage 5_1_global_route_failed
+  error "Global routing left $overflow overflow"
+}
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_1_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.rpt
+
+save_stage 5_1_global_route
