@@ -698,6 +698,10 @@ pending, and while the core reset is active. The ``net_in`` and solver
 request capture registers, the ready outputs and the ``clk`` side of the APB
 synchronizers are on an ungated branch.
 
+Below the unit gates, synthesis gates each group of registers that shares a
+load enable (four registers or more). The capture registers are kept out of
+this, because their enables come from the ports too late for a gate.
+
 12.2 Resets
 -----------
 
@@ -738,6 +742,34 @@ after ``rst_n`` rises may still end with ``apb_pslverr``, for up to three
 An APB reset alone clears the APB side's request. A request that the core
 had already taken is carried out, and its acknowledge is dropped when the
 core sees the request low.
+
+12.3 Clock tree
+---------------
+
+The five unit gates stand in a row at the core's centre and are the first
+level of the tree. The tree below them is built with the wire RC of M5,
+where its trunks run, and the tree builder balances the gated branches
+against the ungated one with delay buffers. Three exceptions follow.
+
+=============================  ==============================================  ===========================
+Sinks                          Clock taken from                                Lead on the register mean
+=============================  ==============================================  ===========================
+SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
+Core reset synchronizer,       own buffer on the ungated branch's delay        250 ps at SS
+second stage                   chain
+Everything else                the tree                                        none
+=============================  ==============================================  ===========================
+
+Each SRAM leads the registers that drive its inputs, which gives its inputs
+hold margin and its read path time. The tap is chosen by measuring every
+candidate at both corners. The lead is made of cell delay, so at FF it is
+about half of the SS figure.
+
+The core reset passes through about twenty levels of logic into the
+pipeline registers and the enables of the unit gates, whose clock pins lead
+their registers by the depth of the tree below them. Launching the reset
+early gives those paths that time back. The short reset paths get hold
+buffers instead.
 
 13. Test
 ========
