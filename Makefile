@@ -193,6 +193,14 @@ power-ratios: power-runs
 	python3 scripts/power_ratios.py --selftest
 	python3 scripts/power_ratios.py
 
+# Shift through every chain, and no unknown control output after reset,
+# on the final netlist. Each first shows its planted fault failing.
+scan-sim: $(RESULTS)/6_final.odb
+	python3 scripts/scan_shift_sim.py --selftest
+
+reset-sim: $(RESULTS)/6_final.odb
+	python3 scripts/reset_sim.py --selftest
+
 design-metrics: $(RESULTS)/6_final.odb
 	python3 scripts/design_metrics.py --bad --db $<
 	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
