@@ -170,28 +170,24 @@ dict for {name entry} $macros {
 # The core reset leaves its synchronizer through about twenty levels of
 # logic into the pipeline registers and the unit clock gates, whose clock
 # pins lead the registers by the depth of the tree below them. The second
-# stage is therefore clocked from the ungated branch's delay chain, 250 ps
-# ahead of the register mean. Its first stage keeps its leaf, so the pair
-# still resolves over a full cycle and more. Hold on the short reset paths
-# is repaired in the next stage.
-set sync_lead 250.0
+# stage is therefore clocked from the ungated branch's delay chain, ahead
+# of the register mean. Its first stage keeps its leaf, so the pair still
+# resolves over a full cycle and more. The lead is kept to 150 ps, since
+# the short reset paths need hold buffers for all of it.
+set sync_lead 150.0
 set sync [$block findInst u_clocks.u_sync_core.u_stage2]
 set sync_iterm [$sync findITerm CLK]
+set sync_pin [sta::find_pin u_clocks.u_sync_core.u_stage2/CLK]
 set register_mean [mean [late_arrivals [all_registers -clock clk -edge_triggered -clock_pins] slow]]
-set best ""
-set best_error 1e9
+set ranked {}
 foreach net [tree_nets [$block findNet clk]] {
   set driver [driver_iterm $net]
   if {$driver eq "NULL" || [distance_um $driver $sync_iterm] > 30.0} continue
   set arrival [late_arrival [sta_pin $driver] slow]
   if {$arrival eq ""} continue
-  set error [expr {abs($register_mean - $arrival - 20.0 - $sync_lead)}]
-  if {$error < $best_error} {
-    set best $net
-    set best_error $error
-  }
+  lappend ranked [list [expr {abs($register_mean - $arrival - $sync_lead)}] $net]
 }
-if {$best eq ""} {
+if {![llength $ranked]} {
   error "No net of the clk tree within 30 um of the core reset synchronizer"
 }
 set sync_buffer [odb::dbInst_create $block $tap_master u_clocks.u_sync_core_clock_tap]
@@ -199,11 +195,22 @@ set sync_net [odb::dbNet_create $block u_clocks.u_sync_core_clock]
 $sync_net setSigType CLOCK
 [$sync_buffer findITerm Y] connect $sync_net
 $sync_iterm connect $sync_net
-join_tap $sync_buffer $best
-estimate_parasitics -placement
-set sync_arrival [late_arrival [sta::find_pin u_clocks.u_sync_core.u_stage2/CLK] slow]
-puts $tap_report [format "%-22s %-34s %6s %9.1f %9.1f" u_clocks.u_sync_core [$best getName] "" $register_mean \
-    [expr {$register_mean - $sync_arrival}]]
+
+# The nearest candidates are measured with the buffer in place.
+set best_error 1e9
+foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+  set net [lindex $candidate 1]
+  join_tap $sync_buffer $net
+  estimate_parasitics -placement
+  set lead [expr {$register_mean - [late_arrival $sync_pin slow]}]
+  if {abs($lead - $sync_lead) < $best_error} {
+    set best_error [expr {abs($lead - $sync_lead)}]
+    set best [list $net $lead]
+  }
+}
+lassign $best net lead
+join_tap $sync_buffer $net
+puts $tap_report [format "%-22s %-34s %6s %9.1f %9.1f" u_clocks.u_sync_core [$net getName] "" $register_mean $lead]
 
 close $tap_report
 detailed_placement
