@@ -755,7 +755,7 @@ against the ungated one with delay buffers. Three exceptions follow.
 Sinks                          Clock taken from                                Lead on the register mean
 =============================  ==============================================  ===========================
 SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
-Core reset synchronizer,       own buffer on the ungated branch's delay        250 ps at SS
+Core reset synchronizer,       own buffer on the ungated branch's delay        150 ps at SS
 second stage                   chain
 Everything else                the tree                                        none
 =============================  ==============================================  ===========================
