@@ -24,17 +24,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 pin_access
 
-# Overflow stops the stage, after the database is saved for inspection.
-utl::teeStringBegin
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $reports/5_1_congestion.rpt
-set summary [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $summary -> overflow]} {
-  error "No congestion summary in the global router's output"
-}
-if {$overflow > 0} {
+# Without -allow_congestion the router stops on any overflow that it
+# cannot remove. The database is then saved for inspection.
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt} message]} {
   save_stage 5_1_global_route_failed
-  error "Global routing left $overflow overflow"
+  error "Global routing failed: $message"
 }
 
 # ---------------------------------------------------------------------
