@@ -48,16 +48,14 @@ utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps, shift hold %.1
 # Repair
 # ---------------------------------------------------------------------
 
-# Repair runs only where the extracted timing misses. Hold in shift mode
-# is repaired with scan enable and scan mode set, as at the clock tree.
+# Repair runs only where the extracted timing misses. The chains' hold
+# checks (QN to SI) are timed in functional mode too, so one hold repair
+# serves both modes.
 if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
   set before [net_shapes]
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
-  repair_timing -hold -hold_margin 5
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
   detailed_placement
   set after [net_shapes]
 
