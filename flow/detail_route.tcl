@@ -13,7 +13,9 @@ if {![grt::have_routes]} {
   error "5_1_global_route.odb holds no global routes"
 }
 
-set_thread_count $::env(NUM_CORES)
+# Detailed routing is most of the run, so it takes 12 threads while no
+# other stage runs. The count is fixed, so that the result repeats.
+set_thread_count 12
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter 64 \

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set_thread_count $::env(NUM_CORES)
+set_thread_count 12
 
 # Extracted parasitics of both corners
 proc extract {name} {
