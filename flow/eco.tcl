@@ -52,14 +52,18 @@ utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps, shift hold %.1
 # checks (QN to SI) are timed in functional mode too, so one hold repair
 # serves both modes.
 if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
+  # The repair works on placement parasitics. In the router's incremental
+  # mode it stopped with RSZ-0074, since the routed database holds no
+  # complete global routes for the nets that it changes.
+  estimate_parasitics -placement
   set before [net_shapes]
-  global_route -start_incremental
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 5
   detailed_placement
   set after [net_shapes]
 
-  # Touched nets lose their wires and are routed again.
+  # Touched nets lose their wires. The block is routed globally again, and
+  # the detailed router then routes only the nets without wires.
   set touched 0
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -71,7 +75,9 @@ if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
     }
   }
   utl::report "ECO: $touched nets touched"
-  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
     error "Unrouted nets remain after the ECO"

@@ -15,19 +15,47 @@ and its figures at that stage. Timing is at the slow corner (SS, 0.63 V,
 clocks are ideal, so hold is not yet meaningful and is given as read.
 Area is the placed area of standard cells, taps and macros.
 
-============  ==========  ===============  ========  ========  ========  ==========  =====  ============
-Run           RTL commit  Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Area (um2)
-============  ==========  ===============  ========  ========  ========  ==========  =====  ============
-bench-1       a5dbd93     RTL bench        n/a       n/a       n/a       n/a         n/a    n/a
-place-1       a5dbd93     placement        0.0       0.0       +13.9     not routed  n/a    25,642
-bench-2       8dd44c7     RTL bench        n/a       n/a       n/a       n/a         n/a    n/a
-place-2       d621d30     placement        +1.0      0.0       +13.7     not routed  n/a    25,698
-============  ==========  ===============  ========  ========  ========  ==========  =====  ============
+============  ==========  ===============  ========  ========  ========  ==========  =======  ============
+Run           RTL commit  Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow    DRC      Area (um2)
+============  ==========  ===============  ========  ========  ========  ==========  =======  ============
+bench-1       a5dbd93     RTL bench        n/a       n/a       n/a       n/a         n/a      n/a
+place-1       a5dbd93     placement        0.0       0.0       +13.9     not routed  n/a      25,642
+bench-2       8dd44c7     RTL bench        n/a       n/a       n/a       n/a         n/a      n/a
+place-2       d621d30     placement        +1.0      0.0       +13.7     not routed  n/a      25,698
+cts-1         d093e1a     clock tree       -106.5    -618      -133.0    not routed  n/a      27,448
+full-1        d093e1a     clock tree       -56.8     -76       -153.4    not routed  n/a      27,410
+route-1       d093e1a     detailed route   -82.8     -5,150    -25.4     0           0        27,823
+============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
-The records of these runs are ``bench-1.rst``, ``place-1.rst`` and
-``place-2.rst``. Run
+From the clock tree on, timing is with propagated clocks: estimated from
+placement at the clock tree, from the global routes at global routing, and
+extracted from the routed layout after that. Hold is the worst hold slack
+of the functional mode at either corner as the flow reports it.
+
+The records of these runs are ``bench-1.rst``, ``place-1.rst``,
+``place-2.rst``, ``cts-1.rst``, ``full-1.rst`` and ``route-1.rst``. Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
-which ``bench-1.rst`` explains. The
-layout picture ``hfe_place.png`` is of run place-1, drawn by
-``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
+which ``bench-1.rst`` explains. The placement picture ``hfe_place.png`` is
+drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``,
+and the routed picture, once the GDS exists, by
+``scripts/route_picture.py``.
+
+2. RTL freeze
+=============
+
+The RTL is frozen at commit d093e1a, the RTL of run route-1, with
+``TRACKER_ENTRIES`` = 128, the planned size. The outline is fixed with it:
+at 54% starting utilization the synthesized cells (7,001 um2 at the
+floorplan stage) and the macros (17,460 um2) give a core of 217.944 x
+207.900 um (45,311 um2) and a die of 222.264 x 212.220 um (47,169 um2).
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The first such change is ready:
+route-1's global routing showed sol_req_valid reaching the load enables
+of 267 solver request registers too late (-80.8 ps). Commit d881d66 makes
+those registers load whenever they are free. It passes the bench,
+coverage and mutants, and takes the clock tree stage to -29.9 ps and
+global routing to -36.0 ps (TNS -1,056 ps, hold met). It was reverted
+until the full pass of d093e1a is signed off or closed, and goes in with
+the next full run.

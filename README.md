@@ -9,80 +9,101 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of run place-1](runs/hfe_place.png)
+![Placement of the engine](runs/hfe_place.png)
 
-The picture shows run place-1: the SRAM column of the packet buffer and the
-staging memories on the west edge, the eight grid banks in two rows of
+The picture shows the placed block: the SRAM column of the packet buffer and
+the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
 
+## Status
+
+The design is **not signed off**. The RTL is frozen at commit d093e1a, with
+`TRACKER_ENTRIES` = 128 (the planned size). The first full pass (run route-1)
+has been routed with no router violation, and the sign-off command's
+timing on the routed database misses setup by 82.8 ps at SS on the solver
+request port and hold by 25.4 ps at FF. The ECO, GDS and whole sign-off
+run of that pass are still to be recorded.
+
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and the whole sign-off run are still to come. The
-measured figures are listed below with the run that gave them (see
-`runs/README.rst`).
+The measured figures are listed below with the run that gave them (see
+`runs/README.rst`). The design is flat, so the sign-off command's own
+timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 0.909 ns | setup met at placement with chains stitched (ideal clocks), see place-2 | place-2 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -82.8 ps, 287 endpoints (solver request port) | route-1, before ECO |
+| Hold at SS, TT and FF, extracted | no violation | -25.4 ps at FF, 16 endpoints (chain paths) | route-1, before ECO |
+| Slew at SS | 320 ps | 24 pins over, worst 333 ps | route-1, before ECO |
+| Global routing overflow, M2 to M7 | 0 | 0 | route-1 |
+| Detailed routing violations | 0 | 0 | route-1 |
 | Fold, random order | >= 500 flits per kcycle | 966.7 | bench-1, a5dbd93 |
 | Fold, banked stream | >= 1000 flits per kcycle | 1000 | bench-1 |
 | Unfold | >= 1000 flits per kcycle | 1000 | bench-1 |
 | Last flit to block-complete | <= 13 cycles | 11 | bench-1 |
-| Bench coverage, lines and branches | >= 90% | passed | bench-1 |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 6 survivors listed | bench-1 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,159 with macros | place-1 |
-| SLVT share | <= 35% | 9.2% after synthesis | place-1 |
-| Starting utilization | 54% | 54.0% (die 222.10 x 211.95 um) | place-1 |
+| Bench coverage, lines and branches | >= 90% | 100%, 100% | CI bench run |
+| Mutants caught | 26 of 30, 14 of 20 | passed, 3 survivors listed | bench-2 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,652 after synthesis (12 macros included), 75,057 after global routing (hold and repair buffers) | route-1 |
+| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-1, global routing |
+| SLVT share | <= 35% | 5.1% of 75,057 | route-1, global routing |
+| Starting utilization | 54% | 53.99% (core 217.944 x 207.900 um) | route-1 |
 | Macro area | >= 17,460 um2 | 17,460 um2 | place-1 |
-| Idle and quarter-rate power | <= 15%, <= 40% of full load | not measured | |
-| Flops behind clock gates | >= 90% | not measured | |
-| Static IR drop | <= 2.4% at workload power | not measured | |
-| Setup and hold, both modes, SS and FF, extracted | no violation | not measured | |
-| DRC, LVS, antennas | clean | not measured | |
+| Idle and quarter-rate power | <= 15%, <= 40% of full load | not yet measured | |
+| Static IR drop | <= 2.4% at workload power | not yet measured | |
+| Scan shift through every chain | passes | 9 chains pass on the clock-tree netlist of cts-1 | cts-1 |
+| No unknown control output after reset | passes | passes on the clock-tree netlist of cts-1 | cts-1 |
+| SRAM clock lead | 60 to 100 ps at every corner | 24 to 101 ps at SS, -13 to 53 ps at FF | route-1, clock tree |
+| Port register skew | within 45 ps of the mean | up to 77 ps | route-1, clock tree |
+| DRC, LVS, antennas | clean | not yet run | |
 
-Power and IR figures will rest on the typical-only SRAM models and are
-therefore estimates when they are measured.
+Power and IR figures rest on the typical-only SRAM models and are
+therefore estimates.
 
-Open items stand in `signoff/pending`, one row each, when there are any;
-the project's own floorplan check (`scripts/check_floorplan.py`) reads the
-rows whose keys start with `floorplan.` and reports them as open. None is
-listed now: the scan chains are stitched after global placement (eight
-`clk` chains and one `pclk` chain), and every floorplan and scan rule
-passes. The bench leaves three mutant survivors that no port-level test can
-see (`runs/bench-1.rst`).
+Open items stand in `signoff/pending`, one row each, with their figure. Rows
+whose keys have no colon are misses of the project's own scripts. The
+project's floorplan check (`scripts/check_floorplan.py`) reads the rows whose
+keys start with `floorplan.` and reports them as open.
 
 ## Building and testing
 
 The project needs these tools installed on the machine: the `signoff`
 command (the project's sign-off, configured in `signoff/hfe.toml`),
 OpenROAD-flow-scripts with OpenROAD and Yosys (at `$FLOW_HOME`), Verilator,
-Python 3, and `rumur` for the ordering models. Build folders go under
-`build/`.
+Icarus Verilog, Python 3, and `rumur` for the ordering models. Build folders
+go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (CI): model self-test and cases, bench and mutants, the flow through placement, early sign-off on the placed database, floorplan rules |
+| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the flow through placement, early sign-off on the placed database, floorplan rules |
+| `make signoff` | the flow from synthesis to GDS, the whole sign-off run (`signoff run signoff/hfe.toml`, both modes, SS, TT and FF), then the project's own checks; outside CI |
 | `make model` | the two Murphi models of the accumulator's ordering protocol, and the same with a planted fault, which must fail |
-| `make bench` | `signoff run --only lock,design,bench,mutants` on the RTL |
-| `make synth`, `make floorplan` ... `make place` | the flow, one database a stage |
-| `make early`, `make check-floorplan` | constraints and taps on the placed block, and the floorplan and scan rules |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
+| `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow, one database a stage |
+| `make views` | hand-off views: GDS, abstract LEF, timing models at the slow, typical and fast corners, netlist, SPEF and SDC |
+| `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make check-floorplan` | the project's own checks, each first shown failing on a planted fault |
 
 `.ci/run` installs what it needs and calls `make test`.
+
+The project's own checks cover what the sign-off command does not measure:
+the idle and quarter-rate power ratios (from three runs of the command's own
+power check), flops behind clock gates, the SLVT share, the starting
+utilization, the scan shift through every chain and the four-state reset
+simulation. `flow/clock_report.tcl` reports insertion delay, spread, port
+register skew and the SRAM clock lead at both corners for each stage.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the engine, one module per file |
-| `tb/` | the self-checking testbench and the SRAM models |
+| `tb/` | the self-checking testbench, the scan and reset benches and the SRAM models |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | bench vectors generated by `model/make_cases.py` |
 | `formal/` | Murphi ordering models |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | synthesis settings and the own Tcl stages |
-| `scripts/` | floorplan rule check and the layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and the layout picture |
