@@ -54,7 +54,12 @@ utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps, shift hold %.1
 if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
   # The repair works on placement parasitics. In the router's incremental
   # mode it stopped with RSZ-0074, since the routed database holds no
-  # complete global routes for the nets that it changes.
+  # complete global routes for the nets that it changes, and without global
+  # routes the router's change tracking crashed (signal 11 in addDirtyNet).
+  # The block is therefore routed globally first, as at global routing.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50
   estimate_parasitics -placement
   set before [net_shapes]
   repair_timing -setup -repair_tns 100
@@ -75,8 +80,6 @@ if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
     }
   }
   utl::report "ECO: $touched nets touched"
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 50
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {

@@ -87,7 +87,30 @@ the ECO, extracted its own parasitics and gave::
     fail slew/func/SS: 24 pins over; worst place9595/A 0.3326 ns (at most 0.32)
 
 The flow's own figure before the ECO (setup -83.2 ps, hold -25.4 ps) is
-within 1 ps of these. The first ECO attempt stopped with RSZ-0074: the
-resizer estimates repaired nets from the global routes, which the routed
-database does not hold in full. The ECO now routes the block globally
-again before it repairs.
+within 1 ps of these.
+
+4. ECO
+======
+
+The ECO stage failed in all three forms that were tried, each on the
+routed database, before it changed anything::
+
+    router's incremental mode       [ERROR RSZ-0074] Failed to build tree from global routes
+                                    for pin 'hold30515/Y' and net 'net30515'
+    placement parasitics only       Signal 11, grt::GlobalRouter::addDirtyNet from
+                                    rsz::SwapPinsMove::swapPins
+    global route first, placement   [ERROR RSZ-0074], as in the first form
+    parasitics for the repair
+
+The resizer reaches for global routes of the nets that it changes, and the
+routed database gives it none that it can use. The ECO stays open; a form
+that writes the repaired netlist into a fresh session of the routed DEF,
+with the global router not loaded, is the next to try.
+
+5. Final views and sign-off
+===========================
+
+With the ECO open, the final stage ran on the routed database itself
+(``5_2_route.odb`` copied as the ECO's output), and the GDS merge
+followed. The whole sign-off run and the project's own checks were made on
+these views. ``hfe_final.png`` shows the placement of the final database.

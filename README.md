@@ -9,9 +9,9 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of the engine](runs/hfe_place.png)
+![Placement of the final database of run route-1](runs/hfe_final.png)
 
-The picture shows the placed block: the SRAM column of the packet buffer and
+The picture shows the final database of run route-1: the SRAM column of the packet buffer and
 the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
