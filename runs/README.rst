@@ -24,7 +24,7 @@ bench-2       8dd44c7     RTL bench        n/a       n/a       n/a       n/a    
 place-2       d621d30     placement        +1.0      0.0       +13.7     not routed  n/a      25,698
 cts-1         d093e1a     clock tree       -106.5    -618      -133.0    not routed  n/a      27,448
 full-1        d093e1a     clock tree       -56.8     -76       -153.4    not routed  n/a      27,410
-route-1       d093e1a     detailed route   -82.8     -5,150    -25.4     0           0        27,823
+route-1       d093e1a     GDS, sign-off    -82.8     -5,150    -25.4     0           0        27,633
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from

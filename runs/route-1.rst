@@ -114,3 +114,23 @@ With the ECO open, the final stage ran on the routed database itself
 (``5_2_route.odb`` copied as the ECO's output), and the GDS merge
 followed. The whole sign-off run and the project's own checks were made on
 these views. ``hfe_final.png`` shows the placement of the final database.
+
+The sign-off run ended SIGNOFF FAIL with 24 checks passed. Its misses::
+
+    fail setup/func/SS: -0.082785 ns; 287 of 26692 endpoints miss
+    fail hold/func/FF: -0.025408 ns; 16 of 26658 endpoints miss
+    fail port_skew/func/SS/clk: 0.067463 ns (at most 0.04545), u_ingress.in_valid_q
+    fail slew/func/TT: 118.59 ps (at most 60), u_solver.skid_data_q[6]$_DFFE_PP_/CLK
+    fail drop/VDD: 6.1119 % (at most 2.4), 42.8 mV at hold11671 (37.827, 161.19)
+    fail drop/VSS: 5.1399 % (at most 2.4), 36 mV at place10414 (37.827, 163.62)
+
+DRC, LVS, routing, equivalence, the RTL comparison, gate simulation,
+crossings, structure, power and the goals passed. The power check was also
+run on the idle and quarter-rate windows of test=quarter, and
+``scripts/power_ratios.py`` gave idle 12.0% (pass) and quarter-rate 44.3%
+of full-load standard-cell power (miss, against 40%). The scan shift
+simulation passed on all nine chains and the reset simulation passed, both
+on the final netlist. runs/signoff.csv holds the recorded figures.
+
+The IR drop was not analysed further in this run. The worst points lie in
+the ingress strip beside the west SRAM column.

@@ -20,10 +20,12 @@ solver port (cyan) on the east edge.
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
 `TRACKER_ENTRIES` = 128 (the planned size). The first full pass (run route-1)
-has been routed with no router violation, and the sign-off command's
-timing on the routed database misses setup by 82.8 ps at SS on the solver
-request port and hold by 25.4 ps at FF. The ECO, GDS and whole sign-off
-run of that pass are still to be recorded.
+was routed with no router violation and taken to GDS without its ECO,
+which stops before any change (`runs/route-1.rst`). The whole sign-off run
+on it ends SIGNOFF FAIL: 24 checks pass (DRC, LVS, equivalence, RTL
+comparison, gate simulation, crossings, power, routing among them), `ir`
+and `clocks` fail, and `slack` and `electrical` are open. Every miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,29 +35,33 @@ timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -82.8 ps, 287 endpoints (solver request port) | route-1, before ECO |
-| Hold at SS, TT and FF, extracted | no violation | -25.4 ps at FF, 16 endpoints (chain paths) | route-1, before ECO |
-| Slew at SS | 320 ps | 24 pins over, worst 333 ps | route-1, before ECO |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -82.8 ps, 287 endpoints (solver request port); TT +65.1 ps, FF +136.8 ps | route-1 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | -25.4 ps at FF, 16 endpoints (chain paths); -15.3 ps SS, -4.7 ps TT | route-1 |
+| Setup in scan shift | no violation | +4.51 ns at SS | route-1 |
+| Slew at SS | 320 ps | 24 pins over, worst 333 ps | route-1 |
+| Clock slew at TT | 60 ps | 4 pins over, worst 118.6 ps | route-1 |
+| Port registers from the register mean | 45.5 ps | 67.5 ps (76 of 1,359 over) | route-1 |
+| Static IR drop at workload power | <= 2.4% | VDD 6.11%, VSS 5.14% (estimate) | route-1 |
+| Idle standard-cell power | <= 15% of full load | 4.23 of 35.24 mW, 12.0% (estimate) | route-1 |
+| Quarter-rate standard-cell power | <= 40% of full load | 15.60 of 35.24 mW, 44.3% (estimate) | route-1 |
+| Full-load power, workload | reported | 92.76 mW, of which 57.53 mW macros (estimate) | route-1 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | route-1 |
 | Global routing overflow, M2 to M7 | 0 | 0 | route-1 |
-| Detailed routing violations | 0 | 0 | route-1 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | bench-1, a5dbd93 |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | bench-1 |
-| Unfold | >= 1000 flits per kcycle | 1000 | bench-1 |
-| Last flit to block-complete | <= 13 cycles | 11 | bench-1 |
-| Bench coverage, lines and branches | >= 90% | 100%, 100% | CI bench run |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 3 survivors listed | bench-2 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,652 after synthesis (12 macros included), 75,057 after global routing (hold and repair buffers) | route-1 |
-| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-1, global routing |
-| SLVT share | <= 35% | 5.1% of 75,057 | route-1, global routing |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-1 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-1 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-1 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-1 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-1 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100%, 100% | route-1 |
+| Mutants caught | 26 of 30, 14 of 20 | pass, 3 survivors listed | route-1 |
+| Standard cells | about 48,000 (ceiling 96,000) | 47,006 logic cells, 75,045 placed with buffers | route-1 |
+| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-1 |
+| SLVT share | <= 35% | 5.1% of 75,057 | route-1 |
 | Starting utilization | 54% | 53.99% (core 217.944 x 207.900 um) | route-1 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | place-1 |
-| Idle and quarter-rate power | <= 15%, <= 40% of full load | not yet measured | |
-| Static IR drop | <= 2.4% at workload power | not yet measured | |
-| Scan shift through every chain | passes | 9 chains pass on the clock-tree netlist of cts-1 | cts-1 |
-| No unknown control output after reset | passes | passes on the clock-tree netlist of cts-1 | cts-1 |
-| SRAM clock lead | 60 to 100 ps at every corner | 24 to 101 ps at SS, -13 to 53 ps at FF | route-1, clock tree |
-| Port register skew | within 45 ps of the mean | up to 77 ps | route-1, clock tree |
-| DRC, LVS, antennas | clean | not yet run | |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-1 |
+| Scan shift through every chain | passes | 9 chains, 12,217 flops, pass | route-1 final netlist |
+| No unknown control output after reset | passes | pass | route-1 final netlist |
+| SRAM clock lead | 60 to 100 ps at every corner | 24 to 101 ps at SS, -13 to 53 ps at FF | route-1 clock tree |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
