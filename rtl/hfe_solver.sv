@@ -82,8 +82,12 @@ module hfe_solver (
     end
   end
 
+  // The request fields load whenever their register is free, whether or
+  // not a request arrives. Their enables then do not wait for
+  // sol_req_valid, which comes late from across the spine, and the fields
+  // are read only while the matching valid bit is set.
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_free) begin
       head_write_q <= skid_valid_q ? skid_write_q : sol_req_write;
       head_addr_q  <= skid_valid_q ? skid_addr_q  : sol_req_addr;
       head_data_q  <= skid_valid_q ? skid_data_q  : sol_req_data;
@@ -91,7 +95,7 @@ module hfe_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (!skid_valid_q) begin
       skid_write_q <= sol_req_write;
       skid_addr_q  <= sol_req_addr;
       skid_data_q  <= sol_req_data;
