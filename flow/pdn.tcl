@@ -21,12 +21,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps. M4 is cut at the SRAMs, which obstruct M1 to M4. The M6 pitch
-# leaves most tracks over the west SRAM column free for the network ports.
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.090 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+# Straps. M4 is cut at the SRAMs, which obstruct M1 to M4. At a 10.8 um
+# pitch on M3, M4 and M6 the drop was 5.0% at workload power, two thirds
+# of it in M1 to M4 and their vias, so those straps stand at half that
+# pitch and M5 at a quarter.
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.090 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.096 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 5.4
 
 # Bump mesh. Each strap pair repeats every 8 um, so a 16 um pad covers
