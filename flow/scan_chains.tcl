@@ -105,7 +105,7 @@ foreach unit [concat $pairs $singles] {
     error "[$first getName] is clocked from '$clock'"
   }
   lassign [$first getLocation] x y
-  dict lappend units $clock [list [um $x] [um $y] $unit]
+  dict lappend units $clock [list [um $x] [um $y] $unit [[[$first findITerm CLK] getNet] getName]]
 }
 
 # ---------------------------------------------------------------------
@@ -139,6 +139,33 @@ proc chain_order {items} {
                  [serpentine [lrange $items $half end] 0]]
 }
 
+# Flops behind one clock gate share a subtree, and the tree builder
+# leaves up to 175 ps between subtrees. So a chain runs through each
+# gate's flops in turn, and only its steps between gates need hold
+# buffers. The gates' groups follow the serpentine by their centres.
+proc gated_chain_order {items} {
+  set groups [dict create]
+  foreach item $items {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x [mean_of [lmap member $members {lindex $member 0}]]
+    set y [mean_of [lmap member $members {lindex $member 1}]]
+    lappend centres [list $x $y $net]
+  }
+  set ordered {}
+  foreach centre [chain_order $centres] {
+    set members [dict get $groups [lindex $centre 2]]
+    set ordered [concat $ordered [serpentine $members 1]]
+  }
+  return $ordered
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # clk flops are cut into eight stripes of equal length from west to east
 set core_units [lsort -real -index 0 [dict get $units clk]]
 set core_flops 0
@@ -153,13 +180,13 @@ foreach item $core_units {
   lappend stripe $item
   incr count [llength [lindex $item 2]]
   if {$index < 7 && $count >= ($index + 1) * $core_flops / 8.0} {
-    lappend chains [chain_order $stripe]
+    lappend chains [gated_chain_order $stripe]
     set stripe {}
     incr index
   }
 }
-lappend chains [chain_order $stripe]
-lappend chains [chain_order [dict get $units pclk]]
+lappend chains [gated_chain_order $stripe]
+lappend chains [gated_chain_order [dict get $units pclk]]
 
 # ---------------------------------------------------------------------
 # Stitching
