@@ -213,6 +213,167 @@ join_tap $sync_buffer $net
 puts $tap_report [format "%-22s %-34s %6s %9.1f %9.1f" u_clocks.u_sync_core [$net getName] "" $register_mean $lead]
 
 close $tap_report
+
+# ---------------------------------------------------------------------
+# Port registers at the register mean
+# ---------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of all clk registers, and every
+# port register must stand within 5% of the period of it at each corner.
+# The tree builder delays the ungated branch to the latest gated subtree,
+# so the solver and ingress port registers came 80 ps late. Each register
+# that misses the window here is moved to the net of its own subtree (the
+# same gate, so its gating is kept) whose arrival serves both corners
+# best. Where most loads of a leaf net miss, the leaf buffer moves instead.
+set port_window 25.0
+set port_reach_um 40.0
+set port_rounds 4
+set port_net_cap 6
+
+set inputs  [get_ports -filter "direction == input" {net_* sol_*}]
+set outputs [get_ports -filter "direction == output" {net_* sol_* blk_*}]
+set port_pins [register_clock_pins [concat \
+    [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]]
+set clk_pins [all_registers -clock clk -edge_triggered -clock_pins]
+
+# First net above a clock net that a gate or the clock port drives
+proc subtree_root {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+  }
+}
+
+proc driver_arrival {net corner} {
+  global arrival_cache
+  set key "[$net getName] $corner"
+  if {![info exists arrival_cache($key)]} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      set arrival_cache($key) ""
+    } else {
+      set arrival_cache($key) [late_arrival [sta_pin $driver] $corner]
+    }
+  }
+  return $arrival_cache($key)
+}
+
+proc iterm_distance_um {iterm net} {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    return 1e9
+  }
+  return [distance_um $iterm $driver]
+}
+
+set port_report [open $reports/4_2_port_registers.rpt w]
+puts $port_report [format "%-5s %8s %8s %8s %6s %6s" round moved slow_mean fast_mean worst over]
+for {set round 0} {$round <= $port_rounds} {incr round} {
+  estimate_parasitics -placement
+  array unset arrival_cache
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean [late_arrivals $clk_pins $corner]]
+  }
+
+  # Registers outside the window, by their clock net
+  set missing [dict create]
+  set worst 0.0
+  foreach pin $port_pins {
+    set arrival [clock_pin_arrival $pin]
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[dict get $arrival $corner max] - [dict get $means $corner]}]
+    }
+    set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    set worst [expr {max($worst, $error)}]
+    if {$error > $port_window} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend missing [[$iterm getNet] getName] [list $iterm $offsets $error]
+    }
+  }
+  if {$round == $port_rounds || ![dict size $missing]} {
+    puts $port_report [format "%-5d %8s %8.1f %8.1f %6.1f %6d" $round - \
+        [dict get $means slow] [dict get $means fast] $worst [llength [concat {*}[dict values $missing]]]]
+    break
+  }
+
+  # Objects to move: the leaf buffer where most of its loads miss the
+  # same way, else each register
+  set objects {}
+  dict for {name entries} $missing {
+    set net [$block findNet $name]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set directions [lsort -unique [lmap entry $entries {expr {[lindex $entry 1 0] > 0}}]]
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL" && 2 * [llength $entries] > $loads && [llength $directions] == 1
+        && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      lappend objects [list $input [lindex $entries 0 1] [tree_nets $net]]
+    } else {
+      foreach entry $entries {
+        lappend objects [list [lindex $entry 0] [lindex $entry 1] {}]
+      }
+    }
+  }
+
+  set moves {}
+  set added [dict create]
+  foreach object $objects {
+    lassign $object iterm offsets excluded
+    set current [$iterm getNet]
+    set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    set best ""
+    foreach net [tree_nets [subtree_root $current]] {
+      if {$net eq $current || $net in $excluded} continue
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || [string match *_clock_tap [[$driver getInst] getName]]} continue
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $port_net_cap} continue
+      if {[iterm_distance_um $iterm $net] > $port_reach_um} continue
+      set score 0.0
+      foreach corner {slow fast} offset $offsets {
+        set to   [driver_arrival $net $corner]
+        set from [driver_arrival $current $corner]
+        if {$to eq "" || $from eq ""} {
+          set score 1e9
+          break
+        }
+        set score [expr {max($score, abs($offset + $to - $from))}]
+      }
+      if {$score < $error - 5.0} {
+        set error $score
+        set best $net
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $iterm $best]
+      dict incr added [$best getName]
+    }
+  }
+
+  # The moves are made once all are chosen, since each change of the
+  # netlist sends the timer through the whole tree again.
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm connect $net
+  }
+  set moved [llength $moves]
+  puts $port_report [format "%-5d %8d %8.1f %8.1f %6.1f %6d" $round $moved \
+      [dict get $means slow] [dict get $means fast] $worst [llength [concat {*}[dict values $missing]]]]
+  if {!$moved} {
+    break
+  }
+}
+close $port_report
 detailed_placement
 global_connect
 
