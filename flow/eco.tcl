@@ -1,5 +1,5 @@
 # =====================================================================
-# eco.tcl    Timing ECO on the routed block
+# eco.tcl    Timing and slew ECO on the routed block
 # =====================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -9,7 +9,14 @@ set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+set vt      $::env(PRIMARY_VT_TAG)
 set_thread_count 12
+
+# The resizer rebuilds the parasitics of every net it touches from global
+# routes, which a routed database lacks (RSZ-0074), so the edits here are
+# made on the database directly and timed on the extracted parasitics.
+# Threshold swaps keep each cell's footprint and pins, so they need no
+# new wires.
 
 # Extracted parasitics of both corners
 proc extract {name} {
@@ -20,81 +27,192 @@ proc extract {name} {
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
 
-# Pins and places of every signal net, to find the nets a repair touched
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
+proc worst {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+# Scan shift: every flop takes SI
+proc shift_mode {on} {
+  set_case_analysis $on [get_ports {scan_en scan_mode}]
+}
+
+proc summary {when} {
+  set setup [worst max]
+  set hold  [worst min]
+  shift_mode 1
+  set shift_hold [worst min]
+  shift_mode 0
+  set slew [sta::max_slew_violation_count]
+  utl::report [format "%s: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations" \
+      $when $setup $hold $shift_hold $slew]
+  return [list $setup $hold $shift_hold $slew]
 }
 
 extract 5_3_eco_before
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-set shift_hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
-    $setup_before $hold_before $shift_hold_before]
+set before [summary "Before the ECO"]
 
 # ---------------------------------------------------------------------
-# Repair
+# Threshold swaps
 # ---------------------------------------------------------------------
 
-# Repair runs only where the extracted timing misses. The chains' hold
-# checks (QN to SI) are timed in functional mode too, so one hold repair
-# serves both modes.
-if {$setup_before < 0 || $hold_before < 0 || $shift_hold_before < 0} {
-  # The repair works on placement parasitics. In the router's incremental
-  # mode it stopped with RSZ-0074, since the routed database holds no
-  # complete global routes for the nets that it changes, and without global
-  # routes the router's change tracking crashed (signal 11 in addDirtyNet).
-  # The block is therefore routed globally first, as at global routing.
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 50
-  estimate_parasitics -placement
-  set before [net_shapes]
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  set after [net_shapes]
+# Faster flavour of a cell: R to L to SL
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+    return "NULL"
+  }
+  set next [dict get {R L L SL} $flavour]
+  return [[ord::get_db] findMaster $stem$next]
+}
 
-  # Touched nets lose their wires. The block is routed globally again, and
-  # the detailed router then routes only the nets without wires.
-  set touched 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
+proc swap_faster {inst} {
+  set master [faster_master $inst]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Setup: the cells of each missing path, one flavour faster a pass
+set swapped 0
+for {set pass 0} {$pass < 6 && [worst max] < 0.0} {incr pass} {
+  set done {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {$inst in $done} continue
+      lappend done $inst
+      incr swapped [swap_faster $inst]
     }
   }
-  utl::report "ECO: $touched nets touched"
-  global_route -congestion_iterations 50
+  if {![llength $done]} break
+}
+
+# Slew: the driver of each pin over its limit
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm ne "NULL"} {
+      incr swapped [swap_faster [$iterm getInst]]
+    }
+  }
+}
+utl::report "ECO: $swapped threshold swaps"
+
+# ---------------------------------------------------------------------
+# Hold buffers
+# ---------------------------------------------------------------------
+
+# Each endpoint that misses hold by less than the margin gets a delay
+# buffer of its own ahead of its pin, as long as its setup slack at the
+# slow corner can pay for the buffer.
+set hold_margin   5.0
+set setup_reserve 40.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# The router follows each net that changes from here on. The threshold
+# swaps above change no pin and stay out of it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set inserted 0
+set skipped {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set misses {}
+  foreach mode {0 1} {
+    shift_mode $mode
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin] {
+      set pin [$path_end pin]
+      if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+        lappend misses $pin
+      }
+    }
+  }
+  shift_mode 0
+  set misses [lsort -unique $misses]
+  set placed 0
+  foreach pin $misses {
+    if {$pin in $skipped} continue
+    set setup_ends [find_timing_paths -path_delay max -to $pin]
+    if {[llength $setup_ends] && [sta::time_sta_ui [[lindex $setup_ends 0] slack]] < $setup_reserve} {
+      lappend skipped $pin
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $delay_master eco_hold_$inserted]
+    set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    incr inserted
+    incr placed
+  }
+  if {!$placed} break
+}
+utl::report "ECO: $inserted hold buffers, [llength $skipped] endpoints without setup slack for one"
+
+# ---------------------------------------------------------------------
+# Legalization and routing
+# ---------------------------------------------------------------------
+
+# Only the new buffers move: every other cell is held where it stands.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# The nets whose pins changed get new guides from the global router's
+# incremental mode, and every other net keeps the guides of routing. The
+# detailed router has no incremental mode: on route-1 it routed every net
+# again over the wires that remained (1.56 million violations at 60% of
+# the first pass). So with any buffer added, every signal wire goes and
+# the block is routed again on its guides.
+global_route -end_incremental
+if {$inserted} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
     error "Unrouted nets remain after the ECO"
   }
-  global_connect
-  extract 5_3_eco_after
 }
+global_connect
 
-set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::report [format "After the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+extract 5_3_eco_after
+set after [summary "After the ECO"]
 
 report_tns
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_electrical.rpt
 
 save_stage 5_3_eco
