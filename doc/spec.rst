@@ -971,4 +971,23 @@ corner (0.7 V). The limit of 2.4% is 16.8 mV. At 5 mW a west bump delivers
 of its SRAMs must stay below 16.8 / 7.1 = 2.4 ohm, less the drop taken by the
 standard-cell current of the same area. The M8 and M9 mesh and the M5
 straps over the column are sized to this budget, and each bump is given to
-the analysis as source points on the M9 straps under its 16 um pad.
+the analysis as source points on the M9 straps under its 16 um pad, a
+point every strap width along each strap.
+
+The grid is listed below. The lower straps set the drop: with M3 and M4
+at 10.8 um the route-1 layout read 4.99%, and with the pitches below
+2.19% (run ir-1).
+
+=====  ===============  ===========  ===========  ==========================
+Layer  Use              Width (um)   Pitch (um)   Note
+=====  ===============  ===========  ===========  ==========================
+M1     rails            0.018        0.54         follow pins
+M2     rails            0.018        0.54         follow pins
+M3     straps           0.090        5.4
+M4     straps           0.120        5.4          cut at the SRAMs
+M5     straps           0.120        2.7          2.16 over the SRAMs
+M6     straps           0.288        5.4
+M7     straps           0.544        10.8
+M8     mesh             1.6          8.0
+M9     mesh, pins       1.6          8.0          under the bumps
+=====  ===============  ===========  ===========  ==========================
