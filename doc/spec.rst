@@ -757,6 +757,8 @@ Sinks                          Clock taken from                                L
 SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
 Core reset synchronizer,       own buffer on the ungated branch's delay        150 ps at SS
 second stage                   chain
+Port registers                 a net of their own subtree, where the leaf      within 25 ps at SS and FF
+                               misses the mean
 Everything else                the tree                                        none
 =============================  ==============================================  ===========================
 
@@ -779,6 +781,11 @@ outside the chains. There are eight chains in ``clk`` and one in ``pclk``,
 ``scan_in[i]`` to ``scan_out[i]``, with chain 8 in ``pclk``. ``scan_en``
 selects shift and opens every clock gate. ``scan_mode`` holds the reset
 synchronizer outputs inactive.
+
+The ``clk`` flops are cut into eight stripes of equal count from west to
+east. Within a stripe the chain runs through the flops of each clock gate
+in turn, since subtrees of different gates can stand 175 ps apart and each
+step between them needs hold buffers.
 
 14. Targets
 ===========
