@@ -290,6 +290,7 @@ for {set round 0} {$round <= $port_rounds} {incr round} {
   set worst 0.0
   foreach pin $port_pins {
     set arrival [clock_pin_arrival $pin]
+    if {![dict exists $arrival slow max] || ![dict exists $arrival fast max]} continue
     set offsets {}
     foreach corner {slow fast} {
       lappend offsets [expr {[dict get $arrival $corner max] - [dict get $means $corner]}]
