@@ -757,8 +757,6 @@ Sinks                          Clock taken from                                L
 SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
 Core reset synchronizer,       own buffer on the ungated branch's delay        150 ps at SS
 second stage                   chain
-Port registers                 a net of their own subtree, where the leaf      within 25 ps at SS and FF
-                               misses the mean
 Everything else                the tree                                        none
 =============================  ==============================================  ===========================
 

@@ -32,8 +32,7 @@ for the next full run (route-2), which has not yet reached routing: the
 solver request registers load whenever free (d881d66, re-applied), the
 supply straps on M3, M4 and M6 stand at half their pitch and M5 at a
 quarter (`runs/ir-1.rst`: 2.19% on the route-1 layout), scan chains run
-through each clock gate's flops in turn, port registers are moved within
-their subtree to the register mean after the tree, and the ECO stage
+through each clock gate's flops in turn, and the ECO stage
 edits the database itself and routes the block again when it adds a
 buffer (`runs/eco-1.rst`). None of these has yet been judged by a
 sign-off run.
