@@ -1,5 +1,5 @@
 # =====================================================================
-# clock_taps.tcl    SRAM and reset synchronizer clock taps
+# clock_taps.tcl    Leaf balance, SRAM and reset synchronizer clock taps
 # =====================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -11,6 +11,16 @@ estimate_parasitics -placement
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set vt      $::env(PRIMARY_VT_TAG)
+
+# ---------------------------------------------------------------------
+# Leaf balance
+# ---------------------------------------------------------------------
+
+# Ahead of the taps, which are chosen by the arrivals that it sets
+source [file join [file dirname [info script]] clock_balance.tcl]
+lassign [leaf_balance 8 $reports/4_2_clock_balance.rpt] removed added
+utl::report "Leaf balance: $removed delay buffers removed, $added buffers added"
+estimate_parasitics -placement
 
 # Each macro is clocked from a net of its own unit's tree, through a buffer
 # of its own beside that net's driver. The tap is chosen so that the clock
