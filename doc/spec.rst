@@ -749,7 +749,16 @@ core sees the request low.
 The five unit gates stand in a row at the core's centre and are the first
 level of the tree. The tree below them is built with the wire RC of M5,
 where its trunks run, and the tree builder balances the gated branches
-against the ungated one with delay buffers. Three exceptions follow.
+against the ungated one with delay buffers.
+
+Its balance is then measured and trimmed (leaf balance). The registers of
+each leaf net are timed at SS; a delay buffer of the tree builder is taken
+out where the leaves below it are late by more than its delay, and a
+``BUFx4`` is put ahead of a tree buffer whose leaves are early by more
+than about 15 ps, in rounds that are each timed again. The port registers
+sit in the ungated branch and the ingress unit, the subtrees that the
+tree builder left latest, so this step also brings them to the register
+mean. Three exceptions follow.
 
 =============================  ==============================================  ===========================
 Sinks                          Clock taken from                                Lead on the register mean

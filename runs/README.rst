@@ -27,7 +27,7 @@ full-1        d093e1a     clock tree       -56.8     -76       -153.4    not rou
 route-1       d093e1a     GDS, sign-off    -82.8     -5,150    -25.4     0           0        27,633
 ir-1          d093e1a     IR analysis      n/a       n/a       n/a       n/a         n/a      27,633
 eco-1         d093e1a     ECO, stopped     -83.2     n/a       -25.4     n/a         n/a      27,633
-route-2       d881d66     clock taps       +2.3      0.0       +17.7     not routed  n/a      25,700
+route-2       d881d66     clock tree       -74.1     -1,774    -70.1     not routed  n/a      27,201
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -39,8 +39,9 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
 ``ir-1.rst``, ``eco-1.rst`` and ``route-2.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
-any change. Run route-2 was stopped in its clock tree stages; its figures are those
-of placement, the last stage whose timing it reported. Run
+any change. Run route-2 ended after its tree repair stage, which it reached twice
+(the second time without the port-register moves); its figures are those
+of that repair, whose total negative slack the stage did not report. Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
 which ``bench-1.rst`` explains. The placement picture ``hfe_place.png`` is
