@@ -165,8 +165,9 @@ views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
 # Sign-off
 # ---------------------------------------------------------------------
 
-# The whole sign-off on the final layout, then the project's own checks
-# of what the command does not measure. Every step runs, and the target
+# The whole sign-off on the final layout, which writes its figures to
+# runs/signoff.csv, then the project's own checks of what the command does
+# not measure. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_THREADS := 4
 OWN_CHECKS := power-ratios design-metrics scan-sim reset-sim check-floorplan
@@ -179,7 +180,7 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 signoff-run: $(RESULTS)/6_final.gds
-	signoff run signoff/hfe.toml -j $(SIGNOFF_THREADS) --out build/signoff/hfe
+	signoff run signoff/hfe.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hfe
 
 # Power of the full-rate, idle and quarter-rate windows, by the same check
 power-runs: $(RESULTS)/6_final.odb
