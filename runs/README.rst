@@ -28,6 +28,7 @@ route-1       d093e1a     GDS, sign-off    -82.8     -5,150    -25.4     0      
 ir-1          d093e1a     IR analysis      n/a       n/a       n/a       n/a         n/a      27,633
 eco-1         d093e1a     ECO, stopped     -83.2     n/a       -25.4     n/a         n/a      27,633
 route-2       d881d66     clock tree       -74.1     -1,774    -70.1     not routed  n/a      27,201
+route-3       d881d66     GDS, sign-off    -12.8     -31       +4.0      0           22,678   27,115
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -37,7 +38,7 @@ of the functional mode at either corner as the flow reports it.
 
 The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
-``ir-1.rst``, ``eco-1.rst`` and ``route-2.rst``. Runs ir-1 and eco-1 worked on route-1's
+``ir-1.rst``, ``eco-1.rst``, ``route-2.rst`` and ``route-3.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those

@@ -9,16 +9,16 @@ hfe,bench_power_to_ns,3110.69
 hfe,bench_quarter_from_ns,2357.13
 hfe,bench_quarter_to_ns,9344.61
 hfe,bench_unfold_flits_per_kcycle,1000
-hfe,cell_area_um2,10172.8
-hfe,core_area_um2,45310.6
-hfe,die_area_um2,47168.9
-hfe,excepted_endpoints,9006
+hfe,cell_area_um2,9464.43
+hfe,core_area_um2,45206.9
+hfe,die_area_um2,47063.1
+hfe,excepted_endpoints,8472
 hfe,exceptions,22
-hfe,hold_slack_ns,-0.025408
+hfe,hold_slack_ns,0.003966
 hfe,max_delays_ns,10.909
 hfe,period_ns,0.909
-hfe,power_mw,92.7636
-hfe,setup_slack_ns,-0.082785
-hfe,synth_cells,50640
+hfe,power_mw,93.7581
+hfe,setup_slack_ns,-0.01279
+hfe,synth_cells,50072
 hfe,timed_endpoints,54539
-hfe,wire_length_um,654389
+hfe,wire_length_um,649347

@@ -9,9 +9,9 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of the final database of run route-1](runs/hfe_final.png)
+![Placement of the final database of run route-3](runs/hfe_final.png)
 
-The picture shows the final database of run route-1: the SRAM column of the packet buffer and
+The picture shows the final database of run route-3: the SRAM column of the packet buffer and
 the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
@@ -19,59 +19,61 @@ solver port (cyan) on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
-`TRACKER_ENTRIES` = 128 (the planned size). The first full pass (run route-1)
-was routed with no router violation and taken to GDS without its ECO,
-which stops before any change (`runs/route-1.rst`). The whole sign-off run
-on it ends SIGNOFF FAIL: 24 checks pass (DRC, LVS, equivalence, RTL
-comparison, gate simulation, crossings, power, routing among them), `ir`
-and `clocks` fail, and `slack` and `electrical` are open. Every miss is
-listed in `signoff/pending`.
+`TRACKER_ENTRIES` = 128 (the planned size); two later changes carry their
+reasons from reports (d881d66, and the response ring of 1254134). Run
+route-3 (`runs/route-3.rst`, flow of commit 7c0f94c, RTL d881d66) went
+through `make signoff` to GDS and the whole sign-off run in both modes,
+with the clock tree's leaf balance (`flow/clock_balance.tcl`) and the ECO
+stage run to its end. The run ends SIGNOFF FAIL: 21 checks pass (hold in
+both modes at every corner, IR, power, equivalence, RTL comparison, gate
+simulation, crossings, placement, grid, macros among them); `slack` fails
+by -12.8 ps setup at SS on four clock-gate enables behind `sol_rsp_ready`;
+`routing`, `drc` and `lvs` fail on rule and GDS misses that appeared after
+the ECO routed the block a second time; `clocks` and `electrical` are
+open. Of the project's own checks only the idle and quarter-rate power
+ratios fail. Every miss is listed in `signoff/pending`.
 
-The figures below are those of route-1. Since then the flow has changed
-for the next full run (route-2), which has not yet reached routing: the
-solver request registers load whenever free (d881d66, re-applied), the
-supply straps on M3, M4 and M6 stand at half their pitch and M5 at a
-quarter (`runs/ir-1.rst`: 2.19% on the route-1 layout), scan chains run
-through each clock gate's flops in turn, and the ECO stage
-edits the database itself and routes the block again when it adds a
-buffer (`runs/eco-1.rst`). None of these has yet been judged by a
-sign-off run.
+The response-queue change of commit 1254134, which takes `sol_rsp_ready`
+off the clock gate enables, passes the bench, coverage and mutants but
+has not yet been laid out.
 
 ## Targets and results
 
 The measured figures are listed below with the run that gave them (see
 `runs/README.rst`). The design is flat, so the sign-off command's own
-timing is the flat timing.
+timing is the flat timing. All figures are from run route-3 unless the
+run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -82.8 ps, 287 endpoints (solver request port); TT +65.1 ps, FF +136.8 ps | route-1 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | -25.4 ps at FF, 16 endpoints (chain paths); -15.3 ps SS, -4.7 ps TT | route-1 |
-| Setup in scan shift | no violation | +4.51 ns at SS | route-1 |
-| Slew at SS | 320 ps | 24 pins over, worst 333 ps | route-1 |
-| Clock slew at TT | 60 ps | 4 pins over, worst 118.6 ps | route-1 |
-| Port registers from the register mean | 45.5 ps | 67.5 ps (76 of 1,359 over) | route-1 |
-| Static IR drop at workload power | <= 2.4% | VDD 6.11%, VSS 5.14% (estimate) | route-1 |
-| Idle standard-cell power | <= 15% of full load | 4.23 of 35.24 mW, 12.0% (estimate) | route-1 |
-| Quarter-rate standard-cell power | <= 40% of full load | 15.60 of 35.24 mW, 44.3% (estimate) | route-1 |
-| Full-load power, workload | reported | 92.76 mW, of which 57.53 mW macros (estimate) | route-1 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | route-1 |
-| Global routing overflow, M2 to M7 | 0 | 0 | route-1 |
-| Equivalence, RTL comparison, gate simulation | pass | pass | route-1 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-1 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-1 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-1 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-1 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | 100%, 100% | route-1 |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 3 survivors listed | route-1 |
-| Standard cells | about 48,000 (ceiling 96,000) | 47,006 logic cells, 75,045 placed with buffers | route-1 |
-| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-1 |
-| SLVT share | <= 35% | 5.1% of 75,057 | route-1 |
-| Starting utilization | 54% | 53.99% (core 217.944 x 207.900 um) | route-1 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-1 |
-| Scan shift through every chain | passes | 9 chains, 12,217 flops, pass | route-1 final netlist |
-| No unknown control output after reset | passes | pass | route-1 final netlist |
-| SRAM clock lead | 60 to 100 ps at every corner | 24 to 101 ps at SS, -13 to 53 ps at FF | route-1 clock tree |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -12.8 ps, 4 endpoints (sol_rsp_ready into response clock gates); TT +106.9 ps, FF +172.8 ps | route-3 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | +4.0 ps at FF, +8.9 ps SS, +11.0 ps TT | route-3 |
+| Setup in scan shift | no violation | +4.48 ns at SS | route-3 |
+| Slew at SS | 320 ps | 46 pins over, worst 347.9 ps | route-3 |
+| Clock slew at TT | 60 ps | 7 pins over, worst 79.3 ps | route-3 |
+| Port registers from the register mean | 45.5 ps | 112.2 ps, only the reset synchronizer's early-clocked stage; all others within | route-3 |
+| Static IR drop at workload power | <= 2.4% | VDD 2.385%, VSS 2.181% (estimate) | route-3 |
+| Idle standard-cell power | <= 15% of full load | 5.65 of 36.19 mW, 15.6% (estimate) | route-3 |
+| Quarter-rate standard-cell power | <= 40% of full load | 16.84 of 36.19 mW, 46.5% (estimate) | route-3 |
+| Full-load power, workload | reported | 93.76 mW, of which 57.57 mW macros (estimate) | route-3 |
+| DRC, LVS, router violations | clean | DRC 22,678 rule misses and 12 shapes missing from the GDS; LVS fails on the same shapes; router 0 | route-3 |
+| Routing rules of sign-off | clean | Min_Area 27,083, Corner_Spacing 4,959 | route-3 |
+| Global routing overflow, M2 to M7 | 0 | 0 | route-3 |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-3 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-3 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-3 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-3 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-3 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | pass | route-3 |
+| Mutants caught | 26 of 30, 14 of 20 | pass, 3 survivors listed | route-3 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,072 synthesized cells, 65,264 placed instances without fill, tap and decap | route-3 |
+| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-3 |
+| SLVT share | <= 35% | 4.18% of 65,264 | route-3 |
+| Starting utilization | 54% | 53.98% (core 217.728 x 207.630 um) | route-3 |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-3 |
+| Scan shift through every chain | passes | 9 chains, 12,217 flops, pass | route-3 final netlist |
+| No unknown control output after reset | passes | pass | route-3 final netlist |
+| SRAM clock lead | 60 to 100 ps at every corner | 60.2 to 100.5 ps at SS, 16.2 to 52.5 ps at FF | route-3 clock taps |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
