@@ -156,58 +156,53 @@ module hfe_solver (
   // Response queue
   // ------------------------------------------------------------------
 
-  // Entry 0 drives the port, and the entries behind it move up on a pop.
-  // An entry loads from the one behind it when that one is valid, else
-  // from srsp_data. The wide select then comes from registers, and
-  // sol_rsp_ready, a late input, reaches only the load enables.
-  logic [RSP_DEPTH-1:0] rsp_valid_q;
-  logic [255:0]         rsp_data_q [RSP_DEPTH];
-  logic [255:0]         rsp_next [RSP_DEPTH];
-  logic [RSP_DEPTH:0]   valid_ext;
-  logic [RSP_DEPTH:0]   moved_valid;
-  logic [RSP_DEPTH-1:0] rsp_push_at;
-  logic [RSP_DEPTH-1:0] rsp_load;
+  // A ring of RSP_DEPTH entries. An entry loads only when a response is
+  // written to it, so its enable comes from srsp_valid and the write
+  // pointer alone; sol_rsp_ready, a late input, reaches only the read
+  // pointer and the count. (With entries that moved up on a pop, it
+  // reached the entries' clock gate enables, whose clock pins lead the
+  // registers by the subtree below them.) The port reads the entry at
+  // the read pointer.
+  localparam int PTR_W = $clog2(RSP_DEPTH);
 
-  assign valid_ext = {1'b0, rsp_valid_q};
-  assign rsp_pop   = rsp_valid_q[0] & sol_rsp_ready;
+  logic [PTR_W-1:0] rsp_wr_q;
+  logic [PTR_W-1:0] rsp_rd_q;
+  logic [2:0]       rsp_count_q;
+  logic [2:0]       rsp_count_next;
+  logic             rsp_valid_q;
+  logic [255:0]     rsp_data_q [RSP_DEPTH];
 
-  always_comb begin
-    moved_valid = rsp_pop ? valid_ext >> 1 : valid_ext;
-    for (int i = 0; i < RSP_DEPTH; i++) begin
-      if (i == 0) begin
-        rsp_push_at[i] = srsp_valid & ~moved_valid[0];
-      end else begin
-        rsp_push_at[i] = srsp_valid & ~moved_valid[i] & moved_valid[i-1];
-      end
-      rsp_load[i] = rsp_push_at[i] | rsp_pop & valid_ext[i+1];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < RSP_DEPTH - 1; i++) begin
-      rsp_next[i] = valid_ext[i+1] ? rsp_data_q[i+1] : srsp_data;
-    end
-    rsp_next[RSP_DEPTH-1] = srsp_data;
-  end
+  assign rsp_pop        = rsp_valid_q & sol_rsp_ready;
+  assign rsp_count_next = rsp_count_q + {2'b00, srsp_valid} - {2'b00, rsp_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      rsp_valid_q <= '0;
+      rsp_wr_q    <= '0;
+      rsp_rd_q    <= '0;
+      rsp_count_q <= '0;
+      rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid_q <= moved_valid[RSP_DEPTH-1:0] | rsp_push_at;
+      if (srsp_valid) begin
+        rsp_wr_q <= rsp_wr_q + PTR_W'(1);
+      end
+      if (rsp_pop) begin
+        rsp_rd_q <= rsp_rd_q + PTR_W'(1);
+      end
+      rsp_count_q <= rsp_count_next;
+      rsp_valid_q <= rsp_count_next != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < RSP_DEPTH; i++) begin
-      if (rsp_load[i]) begin
-        rsp_data_q[i] <= rsp_next[i];
+      if (srsp_valid && rsp_wr_q == PTR_W'(i)) begin
+        rsp_data_q[i] <= srsp_data;
       end
     end
   end
 
-  assign sol_rsp_valid = rsp_valid_q[0];
-  assign sol_rsp_data  = rsp_data_q[0];
+  assign sol_rsp_valid = rsp_valid_q;
+  assign sol_rsp_data  = rsp_data_q[rsp_rd_q];
 
   // ------------------------------------------------------------------
   // Write refused in FOLD
