@@ -20,7 +20,7 @@ solver port (cyan) on the east edge.
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
 `TRACKER_ENTRIES` = 128 (the planned size); two later changes carry their
-reasons from reports (d881d66, and the response ring of 1254134). Run
+reasons from reports (d881d66, and the response ring of 989e1f7). Run
 route-3 (`runs/route-3.rst`, flow of commit 7c0f94c, RTL d881d66) went
 through `make signoff` to GDS and the whole sign-off run in both modes,
 with the clock tree's leaf balance (`flow/clock_balance.tcl`) and the ECO
@@ -33,7 +33,7 @@ the ECO routed the block a second time; `clocks` and `electrical` are
 open. Of the project's own checks only the idle and quarter-rate power
 ratios fail. Every miss is listed in `signoff/pending`.
 
-The response-queue change of commit 1254134, which takes `sol_rsp_ready`
+The response-queue change of commit 989e1f7, which takes `sol_rsp_ready`
 off the clock gate enables, passes the bench, coverage and mutants but
 has not yet been laid out.
 
