@@ -26,7 +26,8 @@
 # Removals run first, since they also save power in the always-on part
 # of the tree; additions come after, and a second pass of each follows.
 
-proc balance_driver {net} {
+# Driver of a net, also used by the clock-tap stage
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
