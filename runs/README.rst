@@ -66,5 +66,14 @@ of 267 solver request registers too late (-80.8 ps). Commit d881d66 makes
 those registers load whenever they are free. It passes the bench,
 coverage and mutants, and takes the clock tree stage to -29.9 ps and
 global routing to -36.0 ps (TNS -1,056 ps, hold met). It was reverted
-until the full pass of d093e1a is signed off or closed, and goes in with
-the next full run.
+until the full pass of d093e1a was signed off or closed, and went in
+again with commit 247684f; runs route-2 and route-3 carry it. With it the
+floorplan stage of route-3 read 53.98% of a core of 217.728 x 207.630 um
+(45,207 um2), die 222.048 x 211.950 um (47,063 um2).
+
+The second change is commit 989e1f7: route-3's tree repair, global
+routing and sign-off showed ``sol_rsp_ready`` reaching the clock gate
+enables of the solver's response entries too late (-12.8 ps at SS in
+sign-off, four gates). The entries now form a ring and load only when
+written. It passes the bench, coverage and mutants with the same figures
+and survivors, and has not yet been laid out.
