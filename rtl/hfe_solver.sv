@@ -66,11 +66,15 @@ module hfe_solver (
   logic         head_load;
   logic         skid_load;
   logic         skid_valid_next;
+  logic         head_fill;
+  logic         skid_fill;
 
   assign head_free       = ~head_valid_q | sreq_ready;
   assign head_load       = head_free & (skid_valid_q | keep);
   assign skid_load       = keep & ~head_free;
   assign skid_valid_next = skid_valid_q ? ~head_free : skid_load;
+  assign head_fill       = head_free & (skid_valid_q | sol_req_valid);
+  assign skid_fill       = ~skid_valid_q & sol_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -82,12 +86,13 @@ module hfe_solver (
     end
   end
 
-  // The request fields load whenever their register is free, whether or
-  // not a request arrives. Their enables then do not wait for
-  // sol_req_valid, which comes late from across the spine, and the fields
-  // are read only while the matching valid bit is set.
+  // The request fields load whenever their register is free and a request
+  // is offered, taken or not, so that they hold while the port is idle.
+  // Their enables are multiplexers on the ungated branch, since
+  // sol_req_valid comes too late for a clock gate, and the fields are read
+  // only while the matching valid bit is set.
   always_ff @(posedge clk) begin
-    if (head_free) begin
+    if (head_fill) begin
       head_write_q <= skid_valid_q ? skid_write_q : sol_req_write;
       head_addr_q  <= skid_valid_q ? skid_addr_q  : sol_req_addr;
       head_data_q  <= skid_valid_q ? skid_data_q  : sol_req_data;
@@ -95,7 +100,7 @@ module hfe_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (!skid_valid_q) begin
+    if (skid_fill) begin
       skid_write_q <= sol_req_write;
       skid_addr_q  <= sol_req_addr;
       skid_data_q  <= sol_req_data;

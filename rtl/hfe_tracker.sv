@@ -45,12 +45,14 @@ module hfe_tracker #(
   logic                       enter_fold;
   logic [TRACKER_ENTRIES-1:0] final_token;
   logic                       completing;
+  logic                       clear;
 
   // ------------------------------------------------------------------
   // Phase copy
   // ------------------------------------------------------------------
 
   assign enter_fold = (phase == PHASE_FOLD) & (phase_q != PHASE_FOLD);
+  assign clear      = ~rst_core_n | enter_fold;
 
   always_ff @(posedge clk_tracker) begin
     if (!rst_core_n) begin
@@ -75,11 +77,11 @@ module hfe_tracker #(
     assign hit            = tok_valid & (tok_block == BLOCK_BITS'(b));
     assign final_token[b] = hit & (count_q == LAST);
 
+    // The clear shares the load enable, so that synthesis gives each
+    // counter a clock gate of its own.
     always_ff @(posedge clk_tracker) begin
-      if (!rst_core_n | enter_fold) begin
-        count_q <= '0;
-      end else if (hit) begin
-        count_q <= count_q + 1'b1;
+      if (hit | clear) begin
+        count_q <= clear ? '0 : count_q + 1'b1;
       end
     end
   end
