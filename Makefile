@@ -101,6 +101,12 @@ $(eval $(call stage,4_3_cts_repair,4_2_clock_taps,cts_repair,$(CONSTRAINTS) flow
 $(eval $(call stage,5_1_global_route,4_3_cts_repair,global_route,$(CONSTRAINTS)))
 $(eval $(call stage,5_2_route,5_1_global_route,detail_route,$(CONSTRAINTS)))
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS)))
+
+# The ECO's parasitics, extracted in a session that saves no database
+$(RESULTS)/5_3_eco_before.spef: $(RESULTS)/5_2_route.odb $(call stamp,flow/eco_extract.tcl flow/common.tcl flow/config.mk)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
+
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_before.spef
 $(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl))
 
 # GDS: the flow's merge of the final DEF with the cells' GDS. The fakeram

@@ -19,12 +19,9 @@ set_thread_count 12
 # new wires.
 
 # Extracted parasitics of both corners
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 proc worst {min_max} {
@@ -48,7 +45,9 @@ proc summary {when} {
   return [list $setup $hold $shift_hold $slew]
 }
 
-extract 5_3_eco_before
+# The parasitics come from a session of their own (eco_extract.tcl),
+# since extraction removes the router's patches from the wires.
+read_parasitics $::env(RESULTS_DIR)/5_3_eco_before.spef
 set before [summary "Before the ECO"]
 
 # ---------------------------------------------------------------------
@@ -127,6 +126,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 set inserted 0
 set skipped {}
+set changed_nets {}
 for {set pass 0} {$pass < 4} {incr pass} {
   set misses {}
   foreach mode {0 1} {
@@ -154,6 +154,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set inst [$iterm getInst]
     set buffer [odb::dbInst_create $block $delay_master eco_hold_$inserted]
     set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
+    lappend changed_nets $net $buffer_net
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -186,15 +187,12 @@ foreach inst $held {
 global_connect
 
 # The nets whose pins changed get new guides from the global router's
-# incremental mode, and every other net keeps the guides of routing. The
-# detailed router has no incremental mode: on route-1 it routed every net
-# again over the wires that remained (1.56 million violations at 60% of
-# the first pass). So with any buffer added, every signal wire goes and
-# the block is routed again on its guides.
+# incremental mode, lose their wires and are routed again. Every other
+# wire stays, with its patches, and the detailed router works only where
+# the new wires meet them.
 global_route -end_incremental
 if {$inserted} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+  foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -206,13 +204,16 @@ if {$inserted} {
   }
 }
 global_connect
+save_stage 5_3_eco
 
-extract 5_3_eco_after
+# Timing after the ECO, on parasitics extracted once the database is saved
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
+read_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
 set after [summary "After the ECO"]
 
 report_tns
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_electrical.rpt
-
-save_stage 5_3_eco
