@@ -13,6 +13,42 @@ set reports $::env(REPORTS_DIR)
 set vt      $::env(PRIMARY_VT_TAG)
 
 # ---------------------------------------------------------------------
+# Registers on long clock wires
+# ---------------------------------------------------------------------
+
+# A register whose clock pin sees more than 60 ps of slew at SS gets a
+# BUFx4 of its own beside it, ahead of the balance that then places its
+# arrival. On route-3 these were the grid's enable and read-done flops,
+# which hang on an upper level of the grid's tree near their SRAMs (79 ps
+# at TT against the limit of 60).
+set slew_limit  60.0
+set slew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+set slow_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $slew_limit} {
+    lappend slow_pins $pin
+  }
+}
+set count 0
+foreach pin $slow_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block $slew_master clock_slew_$count]
+  set net [odb::dbNet_create $block clock_slew_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+utl::report "Clock slew: $count registers over $slew_limit ps given a buffer of their own"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
 # Leaf balance
 # ---------------------------------------------------------------------
 

@@ -26,7 +26,9 @@ repair_timing -hold -hold_margin 15
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100
+
+# Without buffer removal, which would take out the hold buffers just placed
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 detailed_placement
 check_placement -verbose

@@ -35,9 +35,11 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 # Repair
 # ---------------------------------------------------------------------
 
+# Slew is repaired with 10% of margin: route-3's extracted wires took 46 pins
+# past the 320 ps limit that the global routes had kept.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold is repaired on placement parasitics. With routed parasitics every
 # inserted buffer is routed again, and 2,901 endpoints had not moved after

@@ -12,7 +12,7 @@
 # the gates are inferred. clockgate skips any module that is not selected
 # whole, which rules out a narrower selection.
 proc dfflibmap {args} {
-  yosys select -set port_capture w:u_ingress.in_data_q w:u_ingress.in_last_q w:u_solver.sreq_* w:u_solver.skid_* {%ci1:+[Q]}
+  yosys select -set port_capture w:u_ingress.in_data_q w:u_ingress.in_last_q w:u_solver.sreq_* w:u_solver.head_* w:u_solver.skid_* {%ci1:+[Q]}
   yosys dffunmap -ce-only @port_capture
   yosys clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
   yosys splitnets
