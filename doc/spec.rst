@@ -694,13 +694,17 @@ seen from ``pclk``. Each goes through a two-flop synchronizer.
 
 The core clock tree is gated at its root, one gate per unit. A unit's gate
 is open while the unit, or a unit that feeds it, holds work or has an output
-pending, and while the core reset is active. The ``net_in`` and solver
-request capture registers, the ready outputs and the ``clk`` side of the APB
-synchronizers are on an ungated branch.
+pending, and while the core reset is active. The solver request capture
+registers, the ready outputs and the ``clk`` side of the APB synchronizers
+are on an ungated branch. The ``net_in`` capture register has a gate of its
+own on that branch, enabled by the accept (``net_in_valid`` with the
+registered ready).
 
 Below the unit gates, synthesis gates each group of registers that shares a
-load enable (four registers or more). The capture registers are kept out of
-this, because their enables come from the ports too late for a gate.
+load enable (four registers or more). The solver request capture registers
+are kept out of this, because their enables come from ``sol_req_valid`` too
+late for a gate. They load only while a request is offered, so they hold
+while the port is idle.
 
 12.2 Resets
 -----------
@@ -749,7 +753,9 @@ core sees the request low.
 The five unit gates stand in a row at the core's centre and are the first
 level of the tree. The tree below them is built with the wire RC of M5,
 where its trunks run, and the tree builder balances the gated branches
-against the ungated one with delay buffers.
+against the ungated one with delay buffers. It adds no dummy loads. A
+register whose clock pin sees more than 60 ps of slew at SS is given a
+``BUFx4`` of its own beside it before the leaf balance.
 
 Its balance is then measured and trimmed (leaf balance). The registers of
 each leaf net are timed at SS; a delay buffer of the tree builder is taken
