@@ -212,6 +212,7 @@ dict for {name entry} $macros {
 # resolves over a full cycle and more. The lead is kept to 150 ps, since
 # the short reset paths need hold buffers for all of it.
 set sync_lead 150.0
+set sync_reach_um 60.0
 set sync [$block findInst u_clocks.u_sync_core.u_stage2]
 set sync_iterm [$sync findITerm CLK]
 set sync_pin [sta::find_pin u_clocks.u_sync_core.u_stage2/CLK]
@@ -219,13 +220,13 @@ set register_mean [mean [late_arrivals [all_registers -clock clk -edge_triggered
 set ranked {}
 foreach net [tree_nets [$block findNet clk]] {
   set driver [driver_iterm $net]
-  if {$driver eq "NULL" || [distance_um $driver $sync_iterm] > 30.0} continue
+  if {$driver eq "NULL" || [distance_um $driver $sync_iterm] > $sync_reach_um} continue
   set arrival [late_arrival [sta_pin $driver] slow]
   if {$arrival eq ""} continue
   lappend ranked [list [expr {abs($register_mean - $arrival - $sync_lead)}] $net]
 }
 if {![llength $ranked]} {
-  error "No net of the clk tree within 30 um of the core reset synchronizer"
+  error "No net of the clk tree within $sync_reach_um um of the core reset synchronizer"
 }
 set sync_buffer [odb::dbInst_create $block $tap_master u_clocks.u_sync_core_clock_tap]
 set sync_net [odb::dbNet_create $block u_clocks.u_sync_core_clock]

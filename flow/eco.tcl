@@ -109,14 +109,64 @@ foreach line [split $slew_report "\n"] {
 utl::report "ECO: $swapped threshold swaps"
 
 # ---------------------------------------------------------------------
+# Hold by threshold swaps
+# ---------------------------------------------------------------------
+
+# Slower flavour of a cell: SL to L to R
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+    return "NULL"
+  }
+  set next [dict get {SL L L R} $flavour]
+  return [[ord::get_db] findMaster $stem$next]
+}
+
+# The combinational cells of each path that misses hold are made one
+# flavour slower, a pass at a time, wherever every path through the cell
+# keeps the setup reserve. Swaps need no new wires, so they come before
+# any buffer.
+set hold_margin   5.0
+set setup_reserve 40.0
+set hold_swapped 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set candidates {}
+  foreach mode {0 1} {
+    shift_mode $mode
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isSequential]} continue
+        lappend candidates [get_full_name $pin]
+      }
+    }
+  }
+  shift_mode 0
+  set changed 0
+  foreach name [lsort -unique $candidates] {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < $setup_reserve} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [slower_master $inst]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr changed
+  }
+  incr hold_swapped $changed
+  if {!$changed} break
+}
+utl::report "ECO: $hold_swapped threshold swaps for hold"
+
+# ---------------------------------------------------------------------
 # Hold buffers
 # ---------------------------------------------------------------------
 
 # Each endpoint that misses hold by less than the margin gets a delay
 # buffer of its own ahead of its pin, as long as its setup slack at the
 # slow corner can pay for the buffer.
-set hold_margin   5.0
-set setup_reserve 40.0
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # The router follows each net that changes from here on. The threshold
