@@ -1,0 +1,127 @@
+.. ===================================================================
+.. route-4.rst    Fourth full pass: power changes and the ECO's patches
+.. ===================================================================
+
+=========================================
+route-4: power changes, clean ECO routing
+=========================================
+
+Run route-4 starts from synthesis of RTL ad6746a with the flow of commit
+9a05614. It carries the fixes for what route-3 left open, found from
+route-3's own reports and power runs, and trials on this RTL's placed
+database that decided between them.
+
+1. Causes found in route-3
+==========================
+
+Routing, DRC and LVS misses. Sign-off's routing check passes on route-3's
+5_2_route.odb and fails on its 5_3_eco.odb (Min_Area 22,966 on M2,
+Corner_Spacing 3,543 on M3), with the note that no wire has a patch.
+``extract_parasitics`` removes the router's patches from the wires it
+reads, and the ECO stage extracted after its second routing and then
+saved. Route-1's ECO routed nothing, so its database kept the patches. The
+ECO now takes its parasitics from a session of its own
+(``flow/eco_extract.tcl``), destroys only the wires of nets whose pins
+changed, and saves before it extracts for its closing figures.
+
+Idle and quarter-rate power. The instance power of route-3's three
+windows showed where the standard-cell power goes:
+
+==========================================  =========  =========  ===========
+Instances (route-3)                         Full (mW)  Idle (mW)  Quarter (mW)
+==========================================  =========  =========  ===========
+Solver request fields (512 flops)           1.25       1.25       1.25
+Tracker counters (768 flops)                1.04       0.00       1.03
+Tracker leaf clock buffers                  0.82       0.00       0.82
+Tree builder's dummy loads (1,081)          0.94       0.18       0.53
+Tree builder's delay buffers (147)          1.20       0.56       1.20
+Hold buffers (9,636 BUFx2)                  2.21       1.24       1.49
+All standard cells                          36.19      5.65       16.84
+==========================================  =========  =========  ===========
+
+The solver's request fields loaded the port's data in every cycle in
+which they were free, and the bench drives random data on an idle port,
+so they drew the same power in every window. The tracker's counters had a
+synchronous clear with priority over the load enable, which synthesis
+does not put behind a clock gate. Commit ad6746a loads the request fields
+only while a request is offered and puts each counter's clear inside its
+load enable; the bench, coverage and mutants pass on it.
+
+Synthesis. The selection that turns the capture registers' enables into
+multiplexers pushed four wire sets and expanded only the last, so the
+solver's head fields and the ingress capture register kept clock gates in
+every run so far. With the new enable the head fields' gate read -33.2 ps
+at global routing. They are now selected through their enable (commit
+fef25a3); the ingress capture register keeps its gate, whose enable is
+the accept, and the specification says so.
+
+2. Trials from the clock tree to global routing
+===============================================
+
+Each trial ran the clock tree, the clock-tap stage, the tree repair and,
+where listed, global routing on the placed database of ad6746a (head
+fields still gated). Figures at SS; hold is the functional mode's worst.
+
+=====  ==================================  ==========  ==========  ==========  =================  ========
+Trial  Change                              4_3 setup   4_3 hold    Area (um2)  5_1 setup / TNS    5_1 hold
+=====  ==================================  ==========  ==========  ==========  =================  ========
+A      route-3's flow                      -37.8       +8.9        27,277      not run            not run
+C      no dummy loads, HB*xp67 hold cells  -19.6       -31.4       27,013      -45.7 / -2,014     -28.2
+D      C and delay chains of BUFx4         stopped in the leaf balance (-116 to +102 ps after ten rounds)
+G      no dummy loads, HB1xp67 hold cells  -31.5       -2.2        26,934      -39.1 / -1,021     -1.4
+H      no dummy loads, BUFx2 hold cells    -19.6       +11.8       27,150      -33.2 / -488       +4.0
+=====  ==================================  ==========  ==========  ==========  =================  ========
+
+Without dummy loads the repair started at -169.2 ps against -174.2 ps and
+ended 18 ps better. The kit's delay cells halve the number of hold cells
+(5,649 HB4xp67 against 9,580 BUFx2 on route-3's tree repair) for a third
+of a BUFx2's internal energy each, but a cell of about 110 ps at SS on
+the solver's 409 ps input paths broke their setup; they were left out.
+Resizing the tree builder's delay chains to BUFx4 moved their leaves by
+up to 284 ps, more than the leaf balance could take back.
+
+The run therefore takes the tree without dummy loads, BUFx2 hold buffers
+with no buffer removal after a hold repair, a 10% slew margin in the
+global-routing repair, and a buffer of its own for each register whose
+clock pin sees more than 60 ps of slew at SS (commit 32b23c3).
+
+3. Clock tree and global routing
+================================
+
+Synthesis of the head-field selection gave the placed database +2.5 ps
+at SS (ideal clocks, 25,793 um2). On that placement 33 registers got a
+clock buffer of their own for slew. The leaf balance then made 32
+removals and 713 additions; its leaf nets ended from -14.6 to +49.3 ps
+around the register mean of 574.7 ps (placement estimate, SS). The late
+leaves are below delay buffers whose removal would have left other
+leaves more than 50 ps early.
+
+The first pass of the clock-tap stage found no net of the clk tree
+within 30 um of the core reset synchronizer early enough, and clocked
+its second stage 70 ps after the register mean; global routing then read
+-24.4 ps on the reset paths into the unit clock gates. With a reach of
+60 um (commit 9a05614) the stage takes a delay-chain net and leads the
+mean by 98.0 ps.
+
+The SRAM taps lead the registers that drive each macro by 39.9 to
+105.6 ps at SS and -2.0 to 53.7 ps at FF (4_3_clock_tree.rpt). Three
+grid banks (g0 at 50.0, g2 at 59.2 and g3 at 39.9 ps) sit under the
+60 ps of the plan at SS, and every macro does at FF. Their inputs take
+hold buffers instead.
+
+=======================  ==========  ==========  ==========  ===========
+Stage                    WNS (ps)    TNS (ps)    Hold (ps)   Area (um2)
+=======================  ==========  ==========  ==========  ===========
+Placement (3_3)          +2.5        0           +25.5       25,793
+Tree repair (4_3)        -16.0       -72.8       +12.3       27,163
+Global routing (5_1)     -15.6       -46.6       -4.7        27,169
+=======================  ==========  ==========  ==========  ===========
+
+Global routing ended without overflow on M2 to M7. The tree repair
+placed 9,616 BUFx2 hold buffers in both modes, as many as route-3's.
+The setup misses at global routing are port paths: sol_req_valid into
+the registered sol_req_ready (-15.6 ps), the response ring's read
+multiplexer into sol_rsp_data (-3.4 ps) and one gate enable from the
+accumulator's request address (-2.5 ps). The hold misses on the global
+routes (-4.7 ps) start at the reset synchronizer and the tracker
+counters and end in the register file.
