@@ -76,4 +76,11 @@ routing and sign-off showed ``sol_rsp_ready`` reaching the clock gate
 enables of the solver's response entries too late (-12.8 ps at SS in
 sign-off, four gates). The entries now form a ring and load only when
 written. It passes the bench, coverage and mutants with the same figures
-and survivors, and has not yet been laid out.
+and survivors. Run route-4 lays it out.
+
+The third change is commit ad6746a, from route-3's power runs
+(``route-4.rst``): the solver's request fields load only while a request
+is offered, and each tracker counter's clear sits inside its load
+enable, so that synthesis gives the counter a clock gate. It passes the
+bench, coverage and mutants; a fourth survivor appears, a counter bit
+that a block expecting four tokens never sets (``route-4.rst``).

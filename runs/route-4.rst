@@ -125,3 +125,14 @@ multiplexer into sol_rsp_data (-3.4 ps) and one gate enable from the
 accumulator's request address (-2.5 ps). The hold misses on the global
 routes (-4.7 ps) start at the reset synchronizer and the tracker
 counters and end in the register file.
+
+4. Bench on the RTL of this run
+===============================
+
+``make bench`` on ad6746a passes design, bench, coverage and mutants.
+The survivors are 16, 25 and 95, which ``bench-1.rst`` explains, and 26:
+bit 2 of tracker block 91's counter stuck at 0. Block 91 expects four
+tokens, so its counter runs from 0 to 3 and reaches 4 only on the token
+that completes the block, after which no token for it arrives until the
+next fold clears it. The mutant changes no port-level behaviour of a
+legal stream, and it stays listed.
