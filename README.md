@@ -19,23 +19,22 @@ solver port (cyan) on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
-`TRACKER_ENTRIES` = 128 (the planned size); two later changes carry their
-reasons from reports (d881d66, and the response ring of 989e1f7). Run
-route-3 (`runs/route-3.rst`, flow of commit 7c0f94c, RTL d881d66) went
-through `make signoff` to GDS and the whole sign-off run in both modes,
-with the clock tree's leaf balance (`flow/clock_balance.tcl`) and the ECO
-stage run to its end. The run ends SIGNOFF FAIL: 21 checks pass (hold in
-both modes at every corner, IR, power, equivalence, RTL comparison, gate
-simulation, crossings, placement, grid, macros among them); `slack` fails
-by -12.8 ps setup at SS on four clock-gate enables behind `sol_rsp_ready`;
-`routing`, `drc` and `lvs` fail on rule and GDS misses that appeared after
-the ECO routed the block a second time; `clocks` and `electrical` are
-open. Of the project's own checks only the idle and quarter-rate power
-ratios fail. Every miss is listed in `signoff/pending`.
+`TRACKER_ENTRIES` = 128 (the planned size); three later changes carry their
+reasons from reports (d881d66, the response ring of 989e1f7, and the power
+changes of ad6746a). Run route-3 (`runs/route-3.rst`, flow of commit
+7c0f94c, RTL d881d66) is the last run whose whole sign-off is recorded in
+the table below. It ends SIGNOFF FAIL with 21 checks passing; its routing,
+DRC and LVS misses came from the ECO stage, which extracted parasitics
+after routing and so saved wires without the router's patches (found and
+fixed in commit 1d473c3).
 
-The response-queue change of commit 989e1f7, which takes `sol_rsp_ready`
-off the clock gate enables, passes the bench, coverage and mutants but
-has not yet been laid out.
+Run route-4 (`runs/route-4.rst`, RTL ad6746a, flow of commit 9a05614)
+carries the fixes for route-3's misses: the ECO's patches, the solver
+request fields that copied an idle port's data, tracker counters behind
+clock gates, a tree without dummy loads, clock slew buffers and a slew
+margin. It reached global routing with -15.6 ps of setup and no overflow,
+against route-3's -34.5 ps. Its detailed routing, ECO and sign-off are
+recorded in `runs/route-4.rst` as far as they have run.
 
 ## Targets and results
 
@@ -51,7 +50,7 @@ run column says otherwise.
 | Setup in scan shift | no violation | +4.48 ns at SS | route-3 |
 | Slew at SS | 320 ps | 46 pins over, worst 347.9 ps | route-3 |
 | Clock slew at TT | 60 ps | 7 pins over, worst 79.3 ps | route-3 |
-| Port registers from the register mean | 45.5 ps | 112.2 ps, only the reset synchronizer's early-clocked stage; all others within | route-3 |
+| Port registers from the register mean | 45.5 ps | all within at SS, TT and FF; the reset synchronizer's early-clocked stage (112.2 ps at SS) is a listed clock offset | route-3 final database, sign-off of commit 8d58824 |
 | Static IR drop at workload power | <= 2.4% | VDD 2.385%, VSS 2.181% (estimate) | route-3 |
 | Idle standard-cell power | <= 15% of full load | 5.65 of 36.19 mW, 15.6% (estimate) | route-3 |
 | Quarter-rate standard-cell power | <= 40% of full load | 16.84 of 36.19 mW, 46.5% (estimate) | route-3 |
