@@ -136,3 +136,22 @@ tokens, so its counter runs from 0 to 3 and reaches 4 only on the token
 that completes the block, after which no token for it arrives until the
 next fold clears it. The mutant changes no port-level behaviour of a
 legal stream, and it stays listed.
+
+5. Detailed routing and the ECO stage
+=====================================
+
+Detailed routing took 77.2 minutes on twelve threads (a CI rehearsal
+shared the machine for its first quarter hour; peak 30.0 GB) and ended
+with no violation and no antenna violation. The ECO stage read the
+parasitics of ``eco_extract.tcl`` and timed the routed block:
+
+=====================  ==========  ==========  ============  ================
+When                   Setup (ps)  Hold (ps)   Shift hold    Slew violations
+=====================  ==========  ==========  ============  ================
+Before the ECO         -14.8       -12.1       -5.0          101
+=====================  ==========  ==========  ============  ================
+
+It made 1,042 threshold swaps for setup and slew, 428 slower-flavour
+swaps for hold, and placed 105 hold buffers, so the block was routed
+again. The slew margin of global routing did not carry over: 101 pins
+were over 320 ps on the extracted wires, against 79 on route-3's.
