@@ -29,6 +29,7 @@ ir-1          d093e1a     IR analysis      n/a       n/a       n/a       n/a    
 eco-1         d093e1a     ECO, stopped     -83.2     n/a       -25.4     n/a         n/a      27,633
 route-2       d881d66     clock tree       -74.1     -1,774    -70.1     not routed  n/a      27,201
 route-3       d881d66     GDS, sign-off    -12.8     -31       +4.0      0           22,678   27,115
+route-4       ad6746a     detailed route   -14.8     n/a       -12.1     0           0        27,169
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -38,11 +39,14 @@ of the functional mode at either corner as the flow reports it.
 
 The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
-``ir-1.rst``, ``eco-1.rst``, ``route-2.rst`` and ``route-3.rst``. Runs ir-1 and eco-1 worked on route-1's
+``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst`` and ``route-4.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
 of that repair, whose total negative slack the stage did not report. Run
+route-4's row gives the ECO stage's own timing of the routed block before
+its edits, and the area at global routing; its DRC column is the
+router's count. Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
 which ``bench-1.rst`` explains. The placement picture ``hfe_place.png`` is
