@@ -248,7 +248,26 @@ if {$inserted} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231), also
+  # on a net that was not touched. That net loses its wires too and the
+  # router runs again.
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+      error "Detailed routing failed: $message"
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    utl::report "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$failed} {
+    error "Detailed routing failed after $attempt attempts"
+  }
   if {![design_is_routed]} {
     error "Unrouted nets remain after the ECO"
   }
