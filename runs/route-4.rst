@@ -155,3 +155,10 @@ It made 1,042 threshold swaps for setup and slew, 428 slower-flavour
 swaps for hold, and placed 105 hold buffers, so the block was routed
 again. The slew margin of global routing did not carry over: 101 pins
 were over 320 ps on the extracted wires, against 79 on route-3's.
+
+The ECO's routing kept the untouched wires this time (1,400 violations
+after its first iteration, against 20,022 for the whole block), but it
+stopped in its third iteration with DRT-1231, a pin without an access
+point (``u_tracker.g_block[56].count_q[0]/D``). Commit 1abaa16 routes
+such a pin's net again within the stage, and the stage was started once
+more from the same routed database.
