@@ -54,18 +54,22 @@ set before [summary "Before the ECO"]
 # Threshold swaps
 # ---------------------------------------------------------------------
 
-# Faster flavour of a cell: R to L to SL
-proc faster_master {inst} {
+# The next flavour of a cell, faster (R to L to SL) or slower (SL to L
+# to R), or NULL where there is none
+proc next_flavour {inst direction} {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
     return "NULL"
   }
-  set next [dict get {R L L SL} $flavour]
-  return [[ord::get_db] findMaster $stem$next]
+  set steps [dict get {faster {R L L SL} slower {SL L L R}} $direction]
+  if {![dict exists $steps $flavour]} {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster $stem[dict get $steps $flavour]]
 }
 
 proc swap_faster {inst} {
-  set master [faster_master $inst]
+  set master [next_flavour $inst faster]
   if {$master eq "NULL"} {
     return 0
   }
@@ -112,16 +116,6 @@ utl::report "ECO: $swapped threshold swaps"
 # Hold by threshold swaps
 # ---------------------------------------------------------------------
 
-# Slower flavour of a cell: SL to L to R
-proc slower_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
-    return "NULL"
-  }
-  set next [dict get {SL L L R} $flavour]
-  return [[ord::get_db] findMaster $stem$next]
-}
-
 # The combinational cells of each path that misses hold are made one
 # flavour slower, a pass at a time, wherever every path through the cell
 # keeps the setup reserve. Swaps need no new wires, so they come before
@@ -150,7 +144,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < $setup_reserve} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    set master [slower_master $inst]
+    set master [next_flavour $inst slower]
     if {$master eq "NULL"} continue
     $inst swapMaster $master
     incr changed
