@@ -12,11 +12,12 @@ set reports $::env(REPORTS_DIR)
 set vt      $::env(PRIMARY_VT_TAG)
 set_thread_count 12
 
-# The resizer rebuilds the parasitics of every net it touches from global
-# routes, which a routed database lacks (RSZ-0074), so the edits here are
-# made on the database directly and timed on the extracted parasitics.
 # Threshold swaps keep each cell's footprint and pins, so they need no
-# new wires.
+# new wires and come first. Slew is then repaired by the resizer inside
+# the global router's incremental mode, which gives the nets it changes
+# estimated parasitics while every other net keeps its extracted ones,
+# and hold buffers follow. The nets of every cell that was added or
+# resized after the swaps are routed again.
 
 # Extracted parasitics of both corners
 proc read_parasitics {spef} {
@@ -54,6 +55,22 @@ set before [summary "Before the ECO"]
 # Threshold swaps
 # ---------------------------------------------------------------------
 
+# No swap may touch the clock network. A port's budget counts from a
+# register's clock pin (-reference_pin), so a port path's pins include
+# that register's clock buffers; swapping them moved the whole tree (on
+# route-4's database the swaps took setup from -14.8 to -101.7 ps). The
+# clock cells' masters are recorded here and checked after the swaps.
+set clock_cells [dict create]
+foreach pin [get_pins -filter "direction == output" */*] {
+  if {![sta::is_clock $pin]} continue
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  dict set clock_cells [$inst getName] [$inst getMaster]
+}
+utl::report "ECO: [dict size $clock_cells] cells drive the clock network"
+if {[dict size $clock_cells] == 0} {
+  error "No cell found on the clock network"
+}
+
 # The next flavour of a cell, faster (R to L to SL) or slower (SL to L
 # to R), or NULL where there is none
 proc next_flavour {inst direction} {
@@ -83,7 +100,7 @@ for {set pass 0} {$pass < 6 && [worst max] < 0.0} {incr pass} {
   set done {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
     foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} continue
       set inst [$iterm getInst]
@@ -104,6 +121,7 @@ foreach line [split $slew_report "\n"] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[sta::is_clock $driver]} continue
     set iterm [sta::sta_to_db_pin $driver]
     if {$iterm ne "NULL"} {
       incr swapped [swap_faster [$iterm getInst]]
@@ -130,7 +148,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                           -slack_max $hold_margin] {
       foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isSequential]} continue
         lappend candidates [get_full_name $pin]
@@ -153,6 +171,34 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$changed} break
 }
 utl::report "ECO: $hold_swapped threshold swaps for hold"
+dict for {name master} $clock_cells {
+  if {[[$block findInst $name] getMaster] ne $master} {
+    error "The threshold swaps changed clock cell $name"
+  }
+}
+
+# ---------------------------------------------------------------------
+# Slew repair
+# ---------------------------------------------------------------------
+
+# The router follows each net that changes from here on. The cells as
+# they stand after the threshold swaps are recorded, so that every cell
+# added or resized later is found, whichever command changed it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [$inst getMaster]
+}
+
+# The scan enable's nets are repaired too, with the case analysis of the
+# functional mode lifted: that mode holds scan_en at 0 and would hide
+# their slew. The 10% margin is that of global routing.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+shift_mode 0
+utl::report "ECO: [sta::max_slew_violation_count] slew violations after the slew repair"
 
 # ---------------------------------------------------------------------
 # Hold buffers
@@ -162,15 +208,8 @@ utl::report "ECO: $hold_swapped threshold swaps for hold"
 # buffer of its own ahead of its pin, as long as its setup slack at the
 # slow corner can pay for the buffer.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-
-# The router follows each net that changes from here on. The threshold
-# swaps above change no pin and stay out of it.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 set inserted 0
 set skipped {}
-set changed_nets {}
 for {set pass 0} {$pass < 4} {incr pass} {
   set misses {}
   foreach mode {0 1} {
@@ -198,7 +237,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set inst [$iterm getInst]
     set buffer [odb::dbInst_create $block $delay_master eco_hold_$inserted]
     set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
-    lappend changed_nets $net $buffer_net
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -216,10 +254,38 @@ utl::report "ECO: $inserted hold buffers, [llength $skipped] endpoints without s
 # Legalization and routing
 # ---------------------------------------------------------------------
 
-# Only the new buffers move: every other cell is held where it stands.
+# The cells added or resized since the swaps, and their nets. A cell
+# that disappeared would leave wires to a pin that no longer exists, so
+# none may.
+set changed_cells {}
+set changed_nets {}
+set names_after {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lappend names_after $name
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [$inst getMaster]} continue
+  lappend changed_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets $net
+    }
+  }
+}
+set names_after [lsort $names_after]
+foreach name [dict keys $cells_before] {
+  if {[lsearch -sorted $names_after $name] < 0} {
+    error "The ECO removed cell $name"
+  }
+}
+utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
+
+summary "After the edits, new nets estimated"
+
+# Only those cells move: every other cell is held where it stands.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
@@ -231,11 +297,11 @@ foreach inst $held {
 global_connect
 
 # The nets whose pins changed get new guides from the global router's
-# incremental mode, lose their wires and are routed again. Every other
-# wire stays, with its patches, and the detailed router works only where
-# the new wires meet them.
+# incremental mode and lose their wires. Every other wire stays, with
+# its patches; the detailed router still passes over the whole block in
+# each iteration (21 minutes for the first on route-4's database).
 global_route -end_incremental
-if {$inserted} {
+if {[llength $changed_cells]} {
   foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
