@@ -151,14 +151,87 @@ When                   Setup (ps)  Hold (ps)   Shift hold    Slew violations
 Before the ECO         -14.8       -12.1       -5.0          101
 =====================  ==========  ==========  ============  ================
 
-It made 1,042 threshold swaps for setup and slew, 428 slower-flavour
-swaps for hold, and placed 105 hold buffers, so the block was routed
-again. The slew margin of global routing did not carry over: 101 pins
-were over 320 ps on the extracted wires, against 79 on route-3's.
+Its first edits made 1,042 threshold swaps for setup and slew, 428
+slower-flavour swaps for hold and 105 hold buffers. The routing of those
+buffers stopped twice on DRT-1231, a pin without an access point
+(``u_tracker.g_block[56].count_q[0]/D``, a net the stage had not
+touched). Commit 1abaa16 routes such a pin's net again within the stage;
+the router then started over from its first iteration, and each
+iteration passes over the whole block (21 minutes for the first, 1,415
+violations after it and 1,150 after the second).
 
-The ECO's routing kept the untouched wires this time (1,400 violations
-after its first iteration, against 20,022 for the whole block), but it
-stopped in its third iteration with DRT-1231, a pin without an access
-point (``u_tracker.g_block[56].count_q[0]/D``). Commit 1abaa16 routes
-such a pin's net again within the stage, and the stage was started once
-more from the same routed database.
+While that ran, the same edits were timed on a copy of the routed
+database, stage by stage: setup went from -14.8 ps to -32.5 ps after the
+setup swaps and to -101.7 ps after the hold swaps. The port budgets count
+from a register's clock pin (``-reference_pin``), so the pins of a port
+path include that register's clock buffers, and the swap loops had taken
+them: clock buffers on the trunk went one flavour faster for setup and
+those under the grid clock gate one flavour slower for hold, which moved
+the capture clock of ``u_solver.sol_req_ready`` 50 ps early. The same
+loops ran in route-3's ECO. The stage was stopped before its routing
+ended, and commit 6a5f657 keeps every swap off the clock network: the
+loops skip clock pins, and the stage records the masters of the 3,445
+cells that drive the clock network and fails if a swap changed one.
+
+The slew misses sit on four nets: two scan enable nets (up to 470 ps;
+the functional mode holds ``scan_en`` at 0, so global routing's repair
+left them), a BUFx10 driving 67 OA211 inputs (382 ps at the far end on
+the extracted wires) and a BUFx6f driving 85 pins (324 ps). The resizer's
+``repair_design`` with a 10% margin, run on the extracted parasitics
+inside the global router's incremental mode with the scan case analysis
+lifted, buffered 13 nets and took the count from 101 to 0 on the copy.
+Commit 6a5f657 runs it in the stage, after the swaps and before the hold
+buffers, and routes the nets of every cell that was added or resized.
+
+The stage's second start, with those changes, timed its edits with the
+new nets estimated:
+
+=================================  ==========  ==========  ============  ================
+When                               Setup (ps)  Hold (ps)   Shift hold    Slew violations
+=================================  ==========  ==========  ============  ================
+Before the ECO                     -14.8       -12.1       -5.0          101
+After the edits, before routing    -11.4       +3.3        +5.1          34
+=================================  ==========  ==========  ============  ================
+
+It made 38 setup and slew swaps and 40 hold swaps, buffered 13 nets for
+slew (15 buffers) and placed 79 hold buffers; two hold endpoints lacked
+the setup slack for one. 94 cells were added or resized and 171 nets
+are routed again. The remaining setup miss is the port path from
+``sol_req_valid`` into ``sol_req_ready``, whose cells are all of the
+fastest flavour already.
+
+6. Power of the routed block
+============================
+
+While the ECO ran, sign-off's power check (``signoff run --only power``
+with a copy of ``signoff/hfe.toml`` whose odb is route-4's
+``5_2_route.odb``, and the idle and quarter windows as ``make
+power-runs`` gives them) measured the routed block before the ECO. Every
+figure is an estimate: the SRAM models are abstract and typical-only.
+
+==========================================  =========  =========  ===========
+Instances (route-4, before the ECO)         Full (mW)  Idle (mW)  Quarter (mW)
+==========================================  =========  =========  ===========
+Flops (12,229)                              9.37       0.98       3.55
+Clock buffers of the tree (2,318)           5.93       0.95       3.09
+Logic cells of synthesis                    8.05       0.10       2.15
+Placement repair buffers (3,832)            4.19       0.01       1.08
+Hold buffers (9,616 BUFx2)                  2.35       1.19       1.48
+Tree builder's delay buffers (144 BUFx12f)  1.10       0.45       1.10
+Leaf balance buffers (713)                  0.94       0.08       0.38
+All standard cells                          32.66      4.06       13.51
+Ratio to full load                          1          12.4%      41.4%
+==========================================  =========  =========  ===========
+
+The idle ratio is now under its 15% (route-3: 15.6%); the quarter ratio
+is 41.4% against 40% (route-3: 46.5%). Against a block whose power
+followed its activity (idle plus a quarter of the rest, 2.19 mW for the
+tree's buffers), the quarter window spends about 0.9 mW more in the
+tree's buffers, 0.5 mW more in the flops' clock pins and 0.5 mW more in
+the delay buffers, which draw the same power at full and quarter rate:
+they sit on branches that run whenever a fold does. The tree's 1,628
+non-leaf buffers and the delay buffers are BUFx12f, the tree builder's
+root buffer. In the idle window no flop output switches
+(their switching power is 0.000 mW), so the hold buffers that draw
+1.18 mW there are fed from the input ports, whose data the bench keeps
+changing while no request is offered.
