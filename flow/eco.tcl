@@ -178,159 +178,173 @@ dict for {name master} $clock_cells {
 }
 
 # ---------------------------------------------------------------------
-# Slew repair
+# Edits that need new wires
 # ---------------------------------------------------------------------
 
-# The router follows each net that changes from here on. The cells as
-# they stand after the threshold swaps are recorded, so that every cell
-# added or resized later is found, whichever command changed it.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [$inst getMaster]
-}
+# Slew buffers and hold buffers need the block routed again. On route-4's
+# database the router stopped three times with DRT-1231 (a pin without an
+# access point, the same untouched pin each time, at the start of its
+# third iteration), so the stage now makes the threshold swaps only and
+# adds nothing. Setting route_edits to 1 brings the edits below back.
+set route_edits 0
+if {$route_edits} {
+  # ---------------------------------------------------------------------
+  # Slew repair
+  # ---------------------------------------------------------------------
 
-# The scan enable's nets are repaired too, with the case analysis of the
-# functional mode lifted: that mode holds scan_en at 0 and would hide
-# their slew. The 10% margin is that of global routing.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
-shift_mode 0
-utl::report "ECO: [sta::max_slew_violation_count] slew violations after the slew repair"
+  # The router follows each net that changes from here on. The cells as
+  # they stand after the threshold swaps are recorded, so that every cell
+  # added or resized later is found, whichever command changed it.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [$inst getMaster]
+  }
 
-# ---------------------------------------------------------------------
-# Hold buffers
-# ---------------------------------------------------------------------
+  # The scan enable's nets are repaired too, with the case analysis of the
+  # functional mode lifted: that mode holds scan_en at 0 and would hide
+  # their slew. The 10% margin is that of global routing.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 10
+  shift_mode 0
+  utl::report "ECO: [sta::max_slew_violation_count] slew violations after the slew repair"
 
-# Each endpoint that misses hold by less than the margin gets a delay
-# buffer of its own ahead of its pin, as long as its setup slack at the
-# slow corner can pay for the buffer.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set inserted 0
-set skipped {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  set misses {}
-  foreach mode {0 1} {
-    shift_mode $mode
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max $hold_margin] {
-      set pin [$path_end pin]
-      if {[sta::sta_to_db_pin $pin] ne "NULL"} {
-        lappend misses $pin
+  # ---------------------------------------------------------------------
+  # Hold buffers
+  # ---------------------------------------------------------------------
+
+  # Each endpoint that misses hold by less than the margin gets a delay
+  # buffer of its own ahead of its pin, as long as its setup slack at the
+  # slow corner can pay for the buffer.
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set inserted 0
+  set skipped {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set misses {}
+    foreach mode {0 1} {
+      shift_mode $mode
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                            -slack_max $hold_margin] {
+        set pin [$path_end pin]
+        if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+          lappend misses $pin
+        }
+      }
+    }
+    shift_mode 0
+    set misses [lsort -unique $misses]
+    set placed 0
+    foreach pin $misses {
+      if {$pin in $skipped} continue
+      set setup_ends [find_timing_paths -path_delay max -to $pin]
+      if {[llength $setup_ends] && [sta::time_sta_ui [[lindex $setup_ends 0] slack]] < $setup_reserve} {
+        lappend skipped $pin
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $delay_master eco_hold_$inserted]
+      set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm connect $buffer_net
+      incr inserted
+      incr placed
+    }
+    if {!$placed} break
+  }
+  utl::report "ECO: $inserted hold buffers, [llength $skipped] endpoints without setup slack for one"
+
+  # ---------------------------------------------------------------------
+  # Legalization and routing
+  # ---------------------------------------------------------------------
+
+  # The cells added or resized since the swaps, and their nets. A cell
+  # that disappeared would leave wires to a pin that no longer exists, so
+  # none may.
+  set changed_cells {}
+  set changed_nets {}
+  set names_after {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lappend names_after $name
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [$inst getMaster]} continue
+    lappend changed_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend changed_nets $net
       }
     }
   }
-  shift_mode 0
-  set misses [lsort -unique $misses]
-  set placed 0
-  foreach pin $misses {
-    if {$pin in $skipped} continue
-    set setup_ends [find_timing_paths -path_delay max -to $pin]
-    if {[llength $setup_ends] && [sta::time_sta_ui [[lindex $setup_ends 0] slack]] < $setup_reserve} {
-      lappend skipped $pin
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set inst [$iterm getInst]
-    set buffer [odb::dbInst_create $block $delay_master eco_hold_$inserted]
-    set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    incr inserted
-    incr placed
-  }
-  if {!$placed} break
-}
-utl::report "ECO: $inserted hold buffers, [llength $skipped] endpoints without setup slack for one"
-
-# ---------------------------------------------------------------------
-# Legalization and routing
-# ---------------------------------------------------------------------
-
-# The cells added or resized since the swaps, and their nets. A cell
-# that disappeared would leave wires to a pin that no longer exists, so
-# none may.
-set changed_cells {}
-set changed_nets {}
-set names_after {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lappend names_after $name
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [$inst getMaster]} continue
-  lappend changed_cells $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend changed_nets $net
+  set names_after [lsort $names_after]
+  foreach name [dict keys $cells_before] {
+    if {[lsearch -sorted $names_after $name] < 0} {
+      error "The ECO removed cell $name"
     }
   }
-}
-set names_after [lsort $names_after]
-foreach name [dict keys $cells_before] {
-  if {[lsearch -sorted $names_after $name] < 0} {
-    error "The ECO removed cell $name"
-  }
-}
-utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
+  utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
 
-summary "After the edits, new nets estimated"
+  summary "After the edits, new nets estimated"
 
-# Only those cells move: every other cell is held where it stands.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# The nets whose pins changed get new guides from the global router's
-# incremental mode and lose their wires. Every other wire stays, with
-# its patches; the detailed router still passes over the whole block in
-# each iteration (21 minutes for the first on route-4's database).
-global_route -end_incremental
-if {[llength $changed_cells]} {
-  foreach net [lsort -unique $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # Only those cells move: every other cell is held where it stands.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
     }
   }
-  # The router can stop on a pin without an access point (DRT-1231), also
-  # on a net that was not touched. That net loses its wires too and the
-  # router runs again.
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-      error "Detailed routing failed: $message"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # The nets whose pins changed get new guides from the global router's
+  # incremental mode and lose their wires. Every other wire stays, with
+  # its patches; the detailed router still passes over the whole block in
+  # each iteration (21 minutes for the first on route-4's database).
+  global_route -end_incremental
+  if {[llength $changed_cells]} {
+    foreach net [lsort -unique $changed_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    utl::report "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # The router can stop on a pin without an access point (DRT-1231), also
+    # on a net that was not touched. That net loses its wires too and the
+    # router runs again.
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} break
+      if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+        error "Detailed routing failed: $message"
+      }
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      utl::report "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {$failed} {
+      error "Detailed routing failed after $attempt attempts"
+    }
+    if {![design_is_routed]} {
+      error "Unrouted nets remain after the ECO"
     }
   }
-  if {$failed} {
-    error "Detailed routing failed after $attempt attempts"
-  }
-  if {![design_is_routed]} {
-    error "Unrouted nets remain after the ECO"
-  }
+} else {
+  utl::report "ECO: threshold swaps only; no cell added, no net routed again"
 }
 global_connect
 save_stage 5_3_eco
