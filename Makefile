@@ -70,14 +70,16 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-# Synthesis: ORFS follows the RTL itself, and is started afresh when its
-# own settings or script change.
-SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc design.json)
+# Synthesis runs again, from the start, only when the content of one of
+# its inputs changes, the RTL files of design.json included. ORFS itself
+# compares dates, and a new checkout gives every file a new one.
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc design.json $(RTL_FILES))
 
-$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS) FORCE
-	@if [ -n "$(filter $(SYNTH_INPUTS),$?)" ]; then $(ORFS) clean_synth; fi
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+	$(ORFS) clean_synth
 	$(ORFS) synth
-	cmp -s $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v || cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 # Own stages: name, input database, script, further inputs
 define stage
