@@ -29,7 +29,7 @@ ir-1          d093e1a     IR analysis      n/a       n/a       n/a       n/a    
 eco-1         d093e1a     ECO, stopped     -83.2     n/a       -25.4     n/a         n/a      27,633
 route-2       d881d66     clock tree       -74.1     -1,774    -70.1     not routed  n/a      27,201
 route-3       d881d66     GDS, sign-off    -12.8     -31       +4.0      0           22,678   27,115
-route-4       ad6746a     detailed route   -14.8     n/a       -12.1     0           0        27,169
+route-4       ad6746a     GDS, sign-off    -17.3     -19       -11.8     0           0        27,169
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -44,9 +44,9 @@ final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
 of that repair, whose total negative slack the stage did not report. Run
-route-4's row gives the ECO stage's own timing of the routed block before
-its edits, and the area at global routing; its DRC column is the
-router's count. Run
+route-4's row gives its sign-off's setup at SS and hold at FF (TNS is
+sign-off's sum over the missing endpoints), and the area at global
+routing; its DRC column is sign-off's. Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
 which ``bench-1.rst`` explains. The placement picture ``hfe_place.png`` is
@@ -88,3 +88,12 @@ is offered, and each tracker counter's clear sits inside its load
 enable, so that synthesis gives the counter a clock gate. It passes the
 bench, coverage and mutants; a fourth survivor appears, a counter bit
 that a block expecting four tokens never sets (``route-4.rst``).
+
+The fourth change is commit 3df7eee, from route-4's ECO and sign-off
+(-17.3 ps at SS from ``sol_req_valid`` into ``sol_req_ready``, whose
+cells were already of the fastest flavour): the read-credit comparison
+behind ``ready_q`` is worked out from ``owed_q`` for each value of the
+late port terms and selected by them. A Yosys equivalence proof of the
+old and new solver module passes (and fails on a changed credit term),
+and the bench, coverage and mutants pass with the same survivors. Run
+route-5, under way, lays it out.

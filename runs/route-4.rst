@@ -200,7 +200,77 @@ are routed again. The remaining setup miss is the port path from
 ``sol_req_valid`` into ``sol_req_ready``, whose cells are all of the
 fastest flavour already.
 
-6. Power of the routed block
+The routing of those cells stopped at the start of the router's third
+iteration with DRT-1231, on the same pin as before
+(``u_tracker.g_block[56].count_q[0]/D``), after 40 minutes; the router's
+pin access at the start of the stage had found an access point for every
+pin (no pin without one among 217,563). Routing that net again restarted
+the router from its first iteration, as in the first start, so the stage
+was stopped once more. Commit 8e99c70 keeps only the threshold swaps,
+which need no new wires; the slew repair, hold buffers and routing stay
+in the script behind ``route_edits``. Its third start:
+
+=================================  ==========  ==========  ============  ================
+When                               Setup (ps)  Hold (ps)   Shift hold    Slew violations
+=================================  ==========  ==========  ============  ================
+After the ECO (swaps only)         -11.4       -11.8       -5.0          88
+=================================  ==========  ==========  ============  ================
+
+The 40 slower-flavour swaps for hold moved the worst hold endpoint by
+0.3 ps only: the misses at the register file's inputs and the solver's
+skid fields need delay that a flavour step does not give. Route-4
+therefore goes to sign-off with these setup, hold and slew misses.
+
+6. Sign-off
+===========
+
+``make signoff`` then took the ECO's database (threshold swaps only, flow
+of commit 8e99c70) through the final stage and the GDS to the whole
+sign-off, both modes, SS, TT and FF: SIGNOFF FAIL, 21 checks passed
+(``runs/signoff.csv`` holds its recorded figures). Routing, DRC and LVS
+pass: 0 rule violations, shorts and opens of 67,507 signal nets, 258
+deck rules with no marker, no shape of the database missing from the
+GDS. This ECO routed nothing, so the stage's routing path, whose patches
+commit 1d473c3 keeps, was not exercised by this sign-off. Their pending
+rows failed only as stale and are gone, as are those of clock slew and
+the idle ratio.
+
+==============================  ==========================================================
+Check (route-4 sign-off)        Figure
+==============================  ==========================================================
+Setup, func                     -17.3 ps at SS, 2 endpoints (sol_req_valid into
+                                u_solver.sol_req_ready); +98.5 ps at TT, +161.5 ps at FF
+Hold, func and shift            +3.2 ps at SS, +0.6 ps at TT, -11.8 ps at FF (13 endpoints,
+                                u_tracker counter into the scan input of u_regs.phase[0])
+Setup, shift                    +4.50 ns at SS
+Slew                            67 pins over 320 ps at SS and TT, 88 at FF; worst
+                                u_grid.rdata_q[0][120]/SE at 456.1 ps (scan enable nets)
+Capacitance                     no pin over
+Clock slew at TT                38.2 ps worst, no pin over 60 ps
+Port register skew, clk         u_ingress.in_valid_q 47.1 ps after the mean at SS (48.1 TT,
+                                48.4 FF), 2 of 2,128 over 45.45 ps; pclk 8.9 ps
+Static IR drop                  VDD 2.407%, VSS 2.215% (limit 2.4%; estimate)
+Power, workload                 90.25 mW, of which 57.58 mW macros (estimate)
+Bench, coverage, mutants        pass; lines 767 of 767, branches 452 of 452; mutants 27 of
+                                30 and 19 of 20 caught
+Cells                           47,020 (buffers and ties aside); 50,713 synthesized
+==============================  ==========================================================
+
+The project's own checks on the same database: idle ratio 12.4%
+(4.06 of 32.66 mW, pass), quarter ratio 41.4% (13.51 mW, against 40%),
+94.77% of 12,229 flops behind clock gates, SLVT 6.31% of 64,881
+instances, 53.96% starting utilization of a 218.214 x 208.170 um core,
+the scan shift through all 9 chains (12,223 flops) and the four-state
+reset simulation pass, and the floorplan rules pass.
+
+Sign-off's slew check counts the scan enable nets, whose slew global
+routing's repair had not seen under the functional mode's case
+analysis; commit 3df7eee repairs them with it lifted. The setup miss is
+the read-credit path that commit 3df7eee restructures. The hold misses
+at FF and the BUFx10 net's slew need the buffers that the ECO placed but
+could not route.
+
+7. Power of the routed block
 ============================
 
 While the ECO ran, sign-off's power check (``signoff run --only power``
@@ -223,8 +293,10 @@ All standard cells                          32.66      4.06       13.51
 Ratio to full load                          1          12.4%      41.4%
 ==========================================  =========  =========  ===========
 
-The idle ratio is now under its 15% (route-3: 15.6%); the quarter ratio
-is 41.4% against 40% (route-3: 46.5%). Against a block whose power
+``make signoff``'s power runs on the final database gave the same cell
+power to 0.01 mW (32.66, 4.06 and 13.51 mW). The idle ratio is now under
+its 15% (route-3: 15.6%); the quarter ratio is 41.4% against 40%
+(route-3: 46.5%). Against a block whose power
 followed its activity (idle plus a quarter of the rest, 2.19 mW for the
 tree's buffers), the quarter window spends about 0.9 mW more in the
 tree's buffers, 0.5 mW more in the flops' clock pins and 0.5 mW more in
@@ -235,3 +307,29 @@ root buffer. In the idle window no flop output switches
 (their switching power is 0.000 mW), so the hold buffers that draw
 1.18 mW there are fed from the input ports, whose data the bench keeps
 changing while no request is offered.
+
+8. Trials for the next run
+==========================
+
+Two changes were tried on route-4's databases while its sign-off ran.
+
+Tree of BUFx4 (trial J, from the placed database). With ``-root_buf``
+and ``-tree_buf`` BUFx4, the tree builder made all 1,628 non-leaf
+buffers and its 147 delay buffers BUFx4 (with ``-tree_buf`` alone, 410
+tree buffers, and the delay buffers stay BUFx12f). The clock-tap stage
+then gave 84 registers a slew buffer (33 in route-4), the leaf balance
+added 1,703 buffers (713) around a register mean of 732.8 ps (574.7),
+and the tree repair's hold pass stopped after 155 buffers with -14.9 ps
+at ``u_regs.armed_q`` (RSZ-0064), where route-4's placed 4,519 and met
+its margin. The power that BUFx4 would save in the tree is spent again
+in the leaf balance's buffers, and the hold repair needs to be understood
+first; the change was left out.
+
+Second hold repair at global routing (trial K, from route-4's tree
+repair database). A hold repair on the global routes' parasitics, with
+an 8 ps margin in both modes after the first one, placed 127 buffers and
+ended at +5.2 ps hold, but setup fell from -15.6 to -20.7 ps and TNS
+from -46.6 to -344.4 ps, with new misses from ``sol_req_data`` into the
+solver's head fields, whose setup and hold windows are both narrow. It
+was left out; the same run's slew repair with the scan case analysis
+lifted (5 nets, 8 buffers) went into commit 3df7eee.

@@ -9,9 +9,9 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of the final database of run route-3](runs/hfe_final.png)
+![Placement of the final database of run route-4](runs/hfe_final.png)
 
-The picture shows the final database of run route-3: the SRAM column of the packet buffer and
+The picture shows the final database of run route-4: the SRAM column of the packet buffer and
 the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
@@ -19,60 +19,61 @@ solver port (cyan) on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
-`TRACKER_ENTRIES` = 128 (the planned size); three later changes carry their
-reasons from reports (d881d66, the response ring of 989e1f7, and the power
-changes of ad6746a). Run route-3 (`runs/route-3.rst`, flow of commit
-7c0f94c, RTL d881d66) is the last run whose whole sign-off is recorded in
-the table below. It ends SIGNOFF FAIL with 21 checks passing; its routing,
-DRC and LVS misses came from the ECO stage, which extracted parasitics
-after routing and so saved wires without the router's patches (found and
-fixed in commit 1d473c3).
+`TRACKER_ENTRIES` = 128 (the planned size); four later changes carry their
+reasons from reports (d881d66, the response ring of 989e1f7, the power
+changes of ad6746a and the read-credit path of 3df7eee). Run route-4
+(`runs/route-4.rst`, RTL ad6746a, flow of commit 8e99c70) is the last run
+whose whole sign-off is recorded in the table below. It ends SIGNOFF FAIL
+with 21 checks passing: routing, DRC and LVS pass; setup misses by
+17.3 ps at SS on one port path, hold by 11.8 ps at FF, slew on two scan
+enable nets and one wide net, port register skew by 1.6 ps, VDD drop by
+0.007 points, and the quarter-rate power ratio reads 41.4% against 40%.
+Every miss stands in `signoff/pending`.
 
-Run route-4 (`runs/route-4.rst`, RTL ad6746a, flow of commit 9a05614)
-carries the fixes for route-3's misses: the ECO's patches, the solver
-request fields that copied an idle port's data, tracker counters behind
-clock gates, a tree without dummy loads, clock slew buffers and a slew
-margin. It reached global routing with -15.6 ps of setup and no overflow,
-against route-3's -34.5 ps. Its detailed routing, ECO and sign-off are
-recorded in `runs/route-4.rst` as far as they have run.
+Its ECO stage makes threshold swaps only: the routing of its hold and
+slew buffers stopped three times on a pin that the router found without
+an access point (DRT-1231), so the buffers stay behind a switch in
+`flow/eco.tcl`. Run route-5 (RTL 3df7eee, with the scan enable nets
+repaired at global routing) is under way.
 
 ## Targets and results
 
 The measured figures are listed below with the run that gave them (see
 `runs/README.rst`). The design is flat, so the sign-off command's own
-timing is the flat timing. All figures are from run route-3 unless the
+timing is the flat timing. All figures are from run route-4 unless the
 run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -12.8 ps, 4 endpoints (sol_rsp_ready into response clock gates); TT +106.9 ps, FF +172.8 ps | route-3 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | +4.0 ps at FF, +8.9 ps SS, +11.0 ps TT | route-3 |
-| Setup in scan shift | no violation | +4.48 ns at SS | route-3 |
-| Slew at SS | 320 ps | 46 pins over, worst 347.9 ps | route-3 |
-| Clock slew at TT | 60 ps | 7 pins over, worst 79.3 ps | route-3 |
-| Port registers from the register mean | 45.5 ps | all within at SS, TT and FF; the reset synchronizer's early-clocked stage (112.2 ps at SS) is a listed clock offset | route-3 final database, sign-off of commit 8d58824 |
-| Static IR drop at workload power | <= 2.4% | VDD 2.385%, VSS 2.181% (estimate) | route-3 |
-| Idle standard-cell power | <= 15% of full load | 5.65 of 36.19 mW, 15.6% (estimate) | route-3 |
-| Quarter-rate standard-cell power | <= 40% of full load | 16.84 of 36.19 mW, 46.5% (estimate) | route-3 |
-| Full-load power, workload | reported | 93.76 mW, of which 57.57 mW macros (estimate) | route-3 |
-| DRC, LVS, router violations | clean | DRC 22,678 rule misses and 12 shapes missing from the GDS; LVS fails on the same shapes; router 0 | route-3 |
-| Routing rules of sign-off | clean | Min_Area 27,083, Corner_Spacing 4,959 | route-3 |
-| Global routing overflow, M2 to M7 | 0 | 0 | route-3 |
-| Equivalence, RTL comparison, gate simulation | pass | pass | route-3 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-3 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-3 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-3 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-3 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | pass | route-3 |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 3 survivors listed | route-3 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,072 synthesized cells, 65,264 placed instances without fill, tap and decap | route-3 |
-| Flops behind clock gates | >= 90% | 97.0% of 12,223 | route-3 |
-| SLVT share | <= 35% | 4.18% of 65,264 | route-3 |
-| Starting utilization | 54% | 53.98% (core 217.728 x 207.630 um) | route-3 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-3 |
-| Scan shift through every chain | passes | 9 chains, 12,217 flops, pass | route-3 final netlist |
-| No unknown control output after reset | passes | pass | route-3 final netlist |
-| SRAM clock lead | 60 to 100 ps at every corner | 60.2 to 100.5 ps at SS, 16.2 to 52.5 ps at FF | route-3 clock taps |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -17.3 ps, 2 endpoints (sol_req_valid into sol_req_ready); TT +98.5 ps, FF +161.5 ps | route-4 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | -11.8 ps at FF, 13 endpoints (tracker counter into a register-file scan input); +3.2 ps SS, +0.6 ps TT | route-4 |
+| Setup in scan shift | no violation | +4.50 ns at SS | route-4 |
+| Slew at SS | 320 ps | 67 pins over (88 at FF), worst 456.1 ps on a scan enable net | route-4 |
+| Capacitance | Liberty limits | no pin over | route-4 |
+| Clock slew at TT | 60 ps | 38.2 ps worst, no pin over | route-4 |
+| Port registers from the register mean | 45.5 ps | u_ingress.in_valid_q at 47.1 ps (SS), 48.1 (TT), 48.4 (FF); 2 of 2,128 over; the reset synchronizer's early stage is a listed clock offset | route-4 |
+| Static IR drop at workload power | <= 2.4% | VDD 2.407%, VSS 2.215% (estimate) | route-4 |
+| Idle standard-cell power | <= 15% of full load | 4.06 of 32.66 mW, 12.4% (estimate) | route-4 |
+| Quarter-rate standard-cell power | <= 40% of full load | 13.51 of 32.66 mW, 41.4% (estimate) | route-4 |
+| Full-load power, workload | reported | 90.25 mW, of which 57.58 mW macros (estimate) | route-4 |
+| DRC, LVS, router violations | clean | clean: 258 deck rules without a marker, no shape missing from the GDS, no short or open | route-4 |
+| Routing rules of sign-off | clean | 0 violations | route-4 |
+| Global routing overflow, M2 to M7 | 0 | 0 | route-4 |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-4 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-4 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-4 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-4 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-4 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100% of 767 lines, 100% of 452 branches | route-4 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 16, 25, 26 and 95 listed | route-4 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,713 synthesized cells; 47,020 without buffers and ties at sign-off; 64,881 instances without fill, tap and decap | route-4 |
+| Flops behind clock gates | >= 90% | 94.77% of 12,229 | route-4 |
+| SLVT share | <= 35% | 6.31% of 64,881 | route-4 |
+| Starting utilization | 54% | 53.96% (core 218.214 x 208.170 um) | route-4 |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-4 |
+| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-4 final netlist |
+| No unknown control output after reset | passes | pass | route-4 final netlist |
+| SRAM clock lead | 60 to 100 ps at every corner | 39.9 to 105.6 ps at SS, -2.0 to 53.7 ps at FF | route-4 tree repair (placement estimate) |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
