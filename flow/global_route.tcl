@@ -36,9 +36,14 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 # ---------------------------------------------------------------------
 
 # Slew is repaired with 10% of margin: route-3's extracted wires took 46 pins
-# past the 320 ps limit that the global routes had kept.
+# past the 320 ps limit that the global routes had kept. The scan enable's
+# nets are repaired with the functional mode's case analysis lifted, since
+# it holds scan_en at 0 and hides their slew (route-4: up to 470 ps on the
+# extracted wires of two of them).
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold is repaired on placement parasitics. With routed parasitics every

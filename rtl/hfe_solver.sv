@@ -122,8 +122,23 @@ module hfe_solver (
   logic [2:0] owed_q;
   logic [2:0] owed_next;
   logic       rsp_pop;
+  logic       credit_none;
+  logic       credit_read;
+  logic       credit_pop;
+  logic       credit_next;
 
   assign owed_next = owed_q + {2'b00, keep_read} - {2'b00, rsp_pop};
+
+  // The credit test owed_next < RSP_DEPTH, worked out from owed_q alone
+  // for each value of keep_read and rsp_pop, which come late from the
+  // ports (sol_req_valid, sol_req_write and sol_rsp_ready), and then
+  // selected by them. A read taken and a response popped in one cycle
+  // leave the count as it was.
+  assign credit_none = owed_q < 3'(RSP_DEPTH);
+  assign credit_read = 3'(owed_q + 3'd1) < 3'(RSP_DEPTH);
+  assign credit_pop  = 3'(owed_q - 3'd1) < 3'(RSP_DEPTH);
+  assign credit_next = keep_read ? (rsp_pop ? credit_none : credit_read)
+                                 : (rsp_pop ? credit_pop  : credit_none);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -131,7 +146,7 @@ module hfe_solver (
       ready_q <= 1'b0;
     end else begin
       owed_q  <= owed_next;
-      ready_q <= ~skid_valid_next & (owed_next < 3'(RSP_DEPTH)) & (phase != PHASE_UNFOLD) & ~unfold_busy;
+      ready_q <= ~skid_valid_next & credit_next & (phase != PHASE_UNFOLD) & ~unfold_busy;
     end
   end
 
