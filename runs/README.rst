@@ -30,6 +30,7 @@ eco-1         d093e1a     ECO, stopped     -83.2     n/a       -25.4     n/a    
 route-2       d881d66     clock tree       -74.1     -1,774    -70.1     not routed  n/a      27,201
 route-3       d881d66     GDS, sign-off    -12.8     -31       +4.0      0           22,678   27,115
 route-4       ad6746a     GDS, sign-off    -17.3     -19       -11.8     0           0        27,169
+route-5       3df7eee     global routing   -38.5     -776      +2.1      0           n/a      27,162
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -39,7 +40,7 @@ of the functional mode at either corner as the flow reports it.
 
 The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
-``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst`` and ``route-4.rst``. Runs ir-1 and eco-1 worked on route-1's
+``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst`` and ``route-5.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
@@ -96,4 +97,6 @@ behind ``ready_q`` is worked out from ``owed_q`` for each value of the
 late port terms and selected by them. A Yosys equivalence proof of the
 old and new solver module passes (and fails on a changed credit term),
 and the bench, coverage and mutants pass with the same survivors. Run
-route-5, under way, lays it out.
+route-5 laid it out as far as global routing, where the path was no
+shorter: synthesis rebuilt the comparison (``route-5.rst``). The change
+stays, equivalent and without effect, until a structural fix replaces it.

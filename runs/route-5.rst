@@ -1,0 +1,44 @@
+.. ===================================================================
+.. route-5.rst    Fifth pass: read-credit path, scan enable slew
+.. ===================================================================
+
+=======================================================
+route-5: read-credit path and scan enable slew, stopped
+=======================================================
+
+Run route-5 started from synthesis of RTL 3df7eee with the flow of that
+commit: route-4's flow with the scan enable nets repaired at global
+routing (case analysis lifted) and the ECO making threshold swaps only.
+It was stopped after global routing, which it reached with setup worse
+than route-4's.
+
+=======================  ==========  ==========  ==========  ===========
+Stage                    WNS (ps)    TNS (ps)    Hold (ps)   Area (um2)
+=======================  ==========  ==========  ==========  ===========
+Placement (3_3)          -1.4        -1.7        +16.3       25,794
+Tree repair (4_3)        -26.1       -85.5       +11.2       27,156
+Global routing (5_1)     -38.5       -775.5      +2.1        27,162
+=======================  ==========  ==========  ==========  ===========
+
+The scan enable repair worked: global routing's report lists no pin over
+its slew limit (route-4: 64, 62 of them scan enable inputs), for 8
+buffers on 6 nets.
+
+The RTL change did not shorten the path it was made for. The worst path
+at global routing still runs from ``sol_req_valid`` into
+``u_solver.sol_req_ready`` through nine cells, an XNOR2 among them:
+synthesis, which sees no input arrival times, rebuilt the credit
+comparison around the late select. Its capture register is clocked 91 ps
+before the budget's reference register (479.2 against 570.2 ps), and the
+solver's head fields, whose load multiplexers take ``sol_req_valid``, now
+miss too (-26.8 ps). The tree repair's clock report shows why: the port
+registers spread from 451.5 to 554.8 ps around a mean of 541.1 ps at SS
+(worst 87.9 ps from the clk mean; route-4: within 45.5 ps at sign-off),
+although the clock-tap stage's leaf balance had ended at -23.6 to
++20.1 ps with 1,139 added buffers (route-4: 713).
+
+The SRAM clock pins lead their input registers by 65.3 to 104.1 ps at
+SS (route-4: 39.9 to 105.6) and 12.3 to 49.9 ps at FF.
+
+What was run: ``make route`` in a separate build folder, stopped once
+global routing had saved its database.

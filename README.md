@@ -34,7 +34,10 @@ Its ECO stage makes threshold swaps only: the routing of its hold and
 slew buffers stopped three times on a pin that the router found without
 an access point (DRT-1231), so the buffers stay behind a switch in
 `flow/eco.tcl`. Run route-5 (RTL 3df7eee, with the scan enable nets
-repaired at global routing) is under way.
+repaired at global routing) cleared every slew miss at global routing
+but was stopped there at -38.5 ps: its tree put some port registers
+88 ps before the register mean, and the read-credit change did not
+shorten its path (`runs/route-5.rst`).
 
 ## Targets and results
 
