@@ -34,6 +34,21 @@ proc shift_mode {on} {
   set_case_analysis $on [get_ports {scan_en scan_mode}]
 }
 
+# Runs body once for each path end that misses hold by less than
+# hold_margin, in the functional mode and then in scan shift, with
+# path_end set in the caller
+proc foreach_hold_end {body} {
+  foreach mode {0 1} {
+    shift_mode $mode
+    foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                     -slack_max $::hold_margin] {
+      uplevel 1 [list set path_end $end]
+      uplevel 1 $body
+    }
+  }
+  shift_mode 0
+}
+
 proc summary {when} {
   set setup [worst max]
   set hold  [worst min]
@@ -143,19 +158,14 @@ set setup_reserve 40.0
 set hold_swapped 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set candidates {}
-  foreach mode {0 1} {
-    shift_mode $mode
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max $hold_margin] {
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isSequential]} continue
-        lappend candidates [get_full_name $pin]
-      }
+  foreach_hold_end {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isSequential]} continue
+      lappend candidates [get_full_name $pin]
     }
   }
-  shift_mode 0
   set changed 0
   foreach name [lsort -unique $candidates] {
     set pin [get_pins $name]
@@ -223,17 +233,12 @@ if {$route_edits} {
   set skipped {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set misses {}
-    foreach mode {0 1} {
-      shift_mode $mode
-      foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                            -slack_max $hold_margin] {
-        set pin [$path_end pin]
-        if {[sta::sta_to_db_pin $pin] ne "NULL"} {
-          lappend misses $pin
-        }
+    foreach_hold_end {
+      set pin [$path_end pin]
+      if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+        lappend misses $pin
       }
     }
-    shift_mode 0
     set misses [lsort -unique $misses]
     set placed 0
     foreach pin $misses {
