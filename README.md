@@ -24,7 +24,9 @@ reasons from reports (d881d66, the response ring of 989e1f7, the power
 changes of ad6746a and the read-credit path of 3df7eee). Run route-4
 (`runs/route-4.rst`, RTL ad6746a, flow of commit 8e99c70) is the last run
 whose whole sign-off is recorded in the table below. It ends SIGNOFF FAIL
-with 21 checks passing: routing, DRC and LVS pass; setup misses by
+with 21 checks passing. Routing, DRC and LVS are clean; the command
+counted them failing only because their pending rows had gone stale,
+and those rows are now removed. Setup misses by
 17.3 ps at SS on one port path, hold by 11.8 ps at FF, slew on two scan
 enable nets and one wide net, port register skew by 1.6 ps, VDD drop by
 0.007 points, and the quarter-rate power ratio reads 41.4% against 40%.
