@@ -333,3 +333,31 @@ from -46.6 to -344.4 ps, with new misses from ``sol_req_data`` into the
 solver's head fields, whose setup and hold windows are both narrow. It
 was left out; the same run's slew repair with the scan case analysis
 lifted (5 nets, 8 buffers) went into commit 3df7eee.
+
+9. Where the solver's port paths lose their time
+================================================
+
+Sign-off's worst setup path (``hfe/timing/func/SS/setup.rpt`` of the
+route-4 sign-off) launches ``sol_req_valid`` 500 ps after the clock of the
+budget's reference register, ``u_unfold.u_fill.st_waddr[2]``, which its
+late clock path reaches at 538.0 ps, and captures at
+``u_solver.sol_req_ready``, which its early clock path reaches at
+469.1 ps after the next edge. The two clock paths part at the clk port,
+so no common path is credited, and the 5% early and late derates of
+``constraints/hfe_common.sdc`` act on each whole path of about 500 ps.
+The capture register's path runs through 20 BUFx12f delay buffers of
+the tree builder (``delaybuf_151`` to ``delaybuf_170``, about 300 ps)
+before the port registers' branch, to match the gated branches. Of the
+409 ps that the 500 ps input budget leaves, the 68.9 ps between the two
+clock arrivals, the 30 ps uncertainty and 23.3 ps of setup time take
+122 ps, and the nine cells after the input buffers take the rest and
+17.3 ps more.
+
+Per register, the clock arrivals of the placement estimate at the tree
+repair and of sign-off's extracted parasitics on the final database
+(both read here with the flow's own clock report procedures) agree to
+7.2 ps (standard deviation of each register's distance from its mean;
+-20.8 to +32.8 ps), with means of 573.1 and 535.6 ps. The tree's
+insertion delay, and the derates on it, are therefore the larger share
+of the port paths' loss; a shorter tree (the gated branches' depth sets
+the delay chain's length) is the lever, ahead of logic changes.
