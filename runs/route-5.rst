@@ -28,14 +28,15 @@ The RTL change did not shorten the path it was made for. The worst path
 at global routing still runs from ``sol_req_valid`` into
 ``u_solver.sol_req_ready`` through nine cells, an XNOR2 among them:
 synthesis, which sees no input arrival times, rebuilt the credit
-comparison around the late select. Its capture register is clocked 91 ps
-before the budget's reference register (479.2 against 570.2 ps), and the
-solver's head fields, whose load multiplexers take ``sol_req_valid``, now
-miss too (-26.8 ps). The tree repair's clock report shows why: the port
-registers spread from 451.5 to 554.8 ps around a mean of 541.1 ps at SS
-(worst 87.9 ps from the clk mean; route-4: within 45.5 ps at sign-off),
-although the clock-tap stage's leaf balance had ended at -23.6 to
-+20.1 ps with 1,139 added buffers (route-4: 713).
+comparison around the late select. At global routing its capture register's early clock arrives 91.0 ps
+before the budget reference register's late clock (479.2 against
+570.2 ps), and the solver's head fields, whose load multiplexers take
+``sol_req_valid``, now miss too (-26.8 ps). The tree repair's clock
+report puts the earliest port register 87.9 ps before the clk mean (late
+arrivals, SS); route-4's report read 98.2 ps for the same measure, so
+that figure does not set the two runs apart. Sign-off measures port
+registers from their own mean instead. Why route-5 loses 23 ps more than
+route-4 on this path at global routing is not established.
 
 The SRAM clock pins lead their input registers by 65.3 to 104.1 ps at
 SS (route-4: 39.9 to 105.6) and 12.3 to 49.9 ps at FF.

@@ -37,9 +37,10 @@ slew buffers stopped three times on a pin that the router found without
 an access point (DRT-1231), so the buffers stay behind a switch in
 `flow/eco.tcl`. Run route-5 (RTL 3df7eee, with the scan enable nets
 repaired at global routing) cleared every slew miss at global routing
-but was stopped there at -38.5 ps: its tree put some port registers
-88 ps before the register mean, and the read-credit change did not
-shorten its path (`runs/route-5.rst`).
+but was stopped there at -38.5 ps: the read-credit change did not
+shorten its path (`runs/route-5.rst`). The port paths lose most of
+their time to the 5% derates on two clock paths of about 500 ps that
+part at the clock port (`runs/route-4.rst`, section 9).
 
 ## Targets and results
 
