@@ -191,12 +191,14 @@ dict for {name master} $clock_cells {
 # Edits that need new wires
 # ---------------------------------------------------------------------
 
-# Slew buffers and hold buffers need the block routed again. On route-4's
-# database the router stopped three times with DRT-1231 (a pin without an
-# access point, the same untouched pin each time, at the start of its
-# third iteration), so the stage now makes the threshold swaps only and
-# adds nothing. Setting route_edits to 1 brings the edits below back.
-set route_edits 0
+# Slew buffers and hold buffers need the block routed again. Routing only
+# the changed nets stopped three times on route-4's database with DRT-1231
+# (a pin without an access point, the same untouched pin each time, at the
+# start of the router's third iteration). With every signal and clock
+# wire destroyed and the global routes kept as guides, the router ended
+# with no violation in 57 minutes on the same database. route_edits = 0
+# leaves the stage at the threshold swaps.
+set route_edits 1
 if {$route_edits} {
   # ---------------------------------------------------------------------
   # Slew repair
@@ -294,7 +296,7 @@ if {$route_edits} {
       error "The ECO removed cell $name"
     }
   }
-  utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
+  utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets changed"
 
   summary "After the edits, new nets estimated"
 
@@ -313,17 +315,19 @@ if {$route_edits} {
   global_connect
 
   # The nets whose pins changed get new guides from the global router's
-  # incremental mode and lose their wires. Every other wire stays, with
-  # its patches; the detailed router still passes over the whole block in
-  # each iteration (21 minutes for the first on route-4's database).
+  # incremental mode; then every wire goes and the block is routed again.
   global_route -end_incremental
   if {[llength $changed_cells]} {
-    foreach net [lsort -unique $changed_nets] {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
       }
     }
+    utl::report "ECO: wires of $destroyed nets destroyed, global routes kept as guides"
     # The router can stop on a pin without an access point (DRT-1231), also
     # on a net that was not touched. That net loses its wires too and the
     # router runs again.

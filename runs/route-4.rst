@@ -361,3 +361,36 @@ repair and of sign-off's extracted parasitics on the final database
 insertion delay, and the derates on it, are therefore the larger share
 of the port paths' loss; a shorter tree (the gated branches' depth sets
 the delay chain's length) is the lever, ahead of logic changes.
+
+10. Trial L: the ECO's buffers with the whole block routed again
+================================================================
+
+On a copy of route-4's routed database, the ECO stage of commit e301f5e
+ran with its buffer edits on and, before detailed routing, every signal
+and clock wire destroyed, the global routes kept as guides. The router
+ended with no violation after 56.6 minutes (peak 31.9 GB) and no
+DRT-1231 stop. The stage's own figures: setup -27.4 ps, hold +3.6 ps,
+shift hold +3.8 ps, 63 slew pins. The final stage, the GDS and a whole
+sign-off with a copy of ``signoff/hfe.toml`` pointing at that database
+gave SIGNOFF FAIL with 24 checks passed (the copy reads no pending file,
+so every miss counts as a failure):
+
+==============================  ==========================================================
+Check (trial L sign-off)        Figure
+==============================  ==========================================================
+Setup, func                     -27.4 ps at SS, 2 endpoints, from u_accum.req_addr[1] into
+                                a clock gate enable (_83343_/ENA)
+Hold, func and shift            met at SS, TT and FF
+Slew                            44 pins at SS (41 TT, 63 FF), all on the BUFx10 net of 67
+                                OA211 inputs, worst 389.1 ps; the scan enable nets pass
+Routing, DRC, LVS               pass
+Port register skew              u_ingress.in_valid_q 47.2 ps at SS, as in route-4
+Static IR drop                  VDD 2.409% (estimate)
+==============================  ==========================================================
+
+The hold misses and the scan enable slew are gone; setup moved from the
+port path (-17.3 ps) to a clock gate enable in the accumulator, which the
+new wires made 10 ps slower than before, and the stage's slew repair did
+not buffer the BUFx10 net. The commit that adds this section makes the full reroute
+the ECO's way (``route_edits`` = 1); the pending rows stay those of
+route-4's recorded sign-off until a ``make signoff`` runs with it.
