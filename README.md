@@ -32,10 +32,15 @@ enable nets and one wide net, port register skew by 1.6 ps, VDD drop by
 0.007 points, and the quarter-rate power ratio reads 41.4% against 40%.
 Every miss stands in `signoff/pending`.
 
-Its ECO stage makes threshold swaps only: the routing of its hold and
-slew buffers stopped three times on a pin that the router found without
-an access point (DRT-1231), so the buffers stay behind a switch in
-`flow/eco.tcl`. Run route-5 (RTL 3df7eee, with the scan enable nets
+Route-4's ECO stage made threshold swaps only, since the routing of its
+hold and slew buffers stopped three times on a pin that the router found
+without an access point (DRT-1231). Trial L (`runs/route-4.rst`, section
+10) routed those buffers with the whole block routed again from its
+global routes: its sign-off met hold at every corner and cleared the scan
+enable slew, with setup at -27.4 ps on a clock gate enable. The ECO stage
+now works that way; no `make signoff` has run with it yet.
+
+Run route-5 (RTL 3df7eee, with the scan enable nets
 repaired at global routing) cleared every slew miss at global routing
 but was stopped there at -38.5 ps: the read-credit change did not
 shorten its path (`runs/route-5.rst`). The port paths lose most of
