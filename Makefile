@@ -100,7 +100,7 @@ $(eval $(call stage,3_3_place,3_2_scan_chains,place,$(CONSTRAINTS)))
 $(eval $(call stage,4_1_cts,3_3_place,cts,$(CONSTRAINTS)))
 $(eval $(call stage,4_2_clock_taps,4_1_cts,clock_taps,$(CONSTRAINTS) flow/clock_report.tcl flow/clock_balance.tcl))
 $(eval $(call stage,4_3_cts_repair,4_2_clock_taps,cts_repair,$(CONSTRAINTS) flow/clock_report.tcl))
-$(eval $(call stage,5_1_global_route,4_3_cts_repair,global_route,$(CONSTRAINTS)))
+$(eval $(call stage,5_1_global_route,4_3_cts_repair,global_route,$(CONSTRAINTS) flow/clock_report.tcl))
 $(eval $(call stage,5_2_route,5_1_global_route,detail_route,$(CONSTRAINTS)))
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS)))
 

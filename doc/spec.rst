@@ -753,8 +753,9 @@ core sees the request low.
 The five unit gates stand in a row at the core's centre and are the first
 level of the tree. The tree below them is built with the wire RC of M5,
 where its trunks run, and the tree builder balances the gated branches
-against the ungated one with delay buffers. It adds no dummy loads. A
-register whose clock pin sees more than 60 ps of slew at SS is given a
+against the ungated one with delay buffers. It adds no dummy loads. The
+steps after it estimate clock wires with the RC of M6, which came closest
+to the extracted clock arrivals of a routed layout. A register whose clock pin sees more than 60 ps of slew at SS is given a
 ``BUFx4`` of its own beside it before the leaf balance.
 
 Its balance is then measured and trimmed (leaf balance). The registers of
@@ -764,7 +765,7 @@ out where the leaves below it are late by more than its delay, and a
 than about 15 ps, in rounds that are each timed again. The port registers
 sit in the ungated branch and the ingress unit, the subtrees that the
 tree builder left latest, so this step also brings them to the register
-mean. Three exceptions follow.
+mean. Four exceptions follow.
 
 =============================  ==============================================  ===========================
 Sinks                          Clock taken from                                Lead on the register mean
@@ -772,6 +773,8 @@ Sinks                          Clock taken from                                L
 SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
 Core reset synchronizer,       own buffer on the ungated branch's delay        150 ps at SS
 second stage                   chain
+Input registers that miss      own buffer on their leaf net                    up to 25 ps behind it
+setup after the tree                                                           at SS and FF
 Everything else                the tree                                        none
 =============================  ==============================================  ===========================
 
@@ -779,6 +782,10 @@ Each SRAM leads the registers that drive its inputs, which gives its inputs
 hold margin and its read path time. The tap is chosen by measuring every
 candidate at both corners. The lead is made of cell delay, so at FF it is
 about half of the SS figure.
+
+An input register is clocked later only where the paths that it starts
+can pay for it. The port registers may sit 45.45 ps from the register
+mean, so 25 ps leaves room for the estimate's error.
 
 The core reset passes through about twenty levels of logic into the
 pipeline registers and the enables of the unit gates, whose clock pins lead

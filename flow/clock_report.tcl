@@ -81,6 +81,8 @@ proc report_clock_tree {file} {
     }
   }
 
+  lassign [::clock_arrival::measure clk] clock_name latencies latency_means
+
   foreach corner {slow fast} {
     puts $out [format "Corner %s" $corner]
     puts $out [format "  %-26s %8s %8s %8s %8s %7s" clock registers min mean max spread]
@@ -94,15 +96,19 @@ proc report_clock_tree {file} {
       puts $out [format "  %-26s %8d %8.1f %8.1f %8.1f %7.1f" $clock [llength $times] $low [mean $times] $high [expr {$high - $low}]]
     }
 
-    # Port registers against the mean of all clk registers
-    set all_mean [mean [late_arrivals [dict get $sinks clk] $corner]]
-    set port_times [late_arrivals $port_pins $corner]
-    set worst 0.0
-    foreach time $port_times {
-      set worst [expr {max($worst, abs($time - $all_mean))}]
+    # Port registers against the mean of all clk registers, both taken
+    # midway between early and late arrival as the port skew check takes
+    # them. The reset synchronizer's last stage starts only the paths of
+    # the forced-low outputs, which have their own exception.
+    set offsets {}
+    foreach pin $port_pins {
+      if {[get_full_name $pin] eq "u_clocks.u_sync_core.u_stage2/CLK"} continue
+      if {[dict exists $latencies $pin $corner]} {
+        lappend offsets [sta::time_sta_ui [expr {[dict get $latencies $pin $corner] - [dict get $latency_means $corner]}]]
+      }
     }
-    puts $out [format "  %-26s %8d %8.1f %8.1f %8.1f   worst %.1f from the clk mean" "port registers" [llength $port_times] \
-        [tcl::mathfunc::min {*}$port_times] [mean $port_times] [tcl::mathfunc::max {*}$port_times] $worst]
+    puts $out [format "  %-26s %8d %8.1f %8.1f %8.1f   from the clk mean, midway" "port registers" [llength $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
 
     # SRAM clock pins ahead of their input registers
     puts $out [format "  %-26s %8s %8s %8s %8s" macro inputs clk_pin registers ahead]

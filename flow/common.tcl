@@ -28,9 +28,12 @@ proc load_stage {odb {corners single}} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Clock trunks run on M5 from the tree on, so clock wires take its RC.
+  # Clock wires are estimated with M6 RC. Against route-4's extracted
+  # wires, M5 RC put every register's clock 36 ps late at SS and the port
+  # registers 9 ps early against the rest (6.5 ps SD per register); M6 RC
+  # gave 4.8 ps SD and no offset between the two.
   if {$corners ne "single"} {
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
   }
 
   set_dont_use $::env(DONT_USE_CELLS)
@@ -44,6 +47,22 @@ proc read_constraints {sdc} {
   set messages [utl::teeStringEnd]
   if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $messages found]} {
     error "$sdc: $found"
+  }
+}
+
+# Scan shift, in which every flop takes SI. The case analysis goes on the
+# flops' scan enables rather than on scan_en: a root clock gate whose SE
+# is held at 1 passes no rising edge in the timer, which left 11,596 of
+# the 12,223 scan inputs untimed on route-5's tree repair.
+proc scan_shift {on} {
+  set flop_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SE"]
+  if {$on} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 $flop_enables
+  } else {
+    unset_case_analysis $flop_enables
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
   }
 }
 

@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 3_3_place.odb corners
 
+# The tree builder sizes the tree for M5, the layer of its trunks.
+set_wire_rc -clock -layer M5
+
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set vt      $::env(PRIMARY_VT_TAG)

@@ -15,17 +15,128 @@ set reports $::env(REPORTS_DIR)
 report_clock_tree $reports/4_3_clock_tree_built.rpt
 
 # ---------------------------------------------------------------------
+# Useful skew at the input ports
+# ---------------------------------------------------------------------
+
+# Registers that capture a port input and miss setup are clocked later,
+# by up to 25 ps after the register mean at either corner. The port
+# registers may sit 45.45 ps (5% of the period) from the mean, and the
+# rest covers the estimate's error against the extracted clock (4.8 ps
+# SD per register on route-4). Each leaf net's registers that need it
+# get one buffer of their own at their centre, of the candidate size that
+# takes them latest within the bound, or none if no size keeps them in.
+# A register whose own paths have less slack than the bound, such as one
+# that also starts an output port's path, keeps its clock.
+set block       [ord::get_db_block]
+set vt          $::env(PRIMARY_VT_TAG)
+set skew_bound  25.0
+set skew_sizes  {BUFx2 BUFx3 BUFx4 BUFx6f}
+
+lassign [::clock_arrival::measure clk] clock_name latencies skew_means
+set inputs [get_ports -filter "direction == input" {net_* sol_*}]
+set captures {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+  set iterm [sta::sta_to_db_pin [$path_end pin]]
+  if {$iterm ne "NULL" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend captures [$iterm getInst]
+  }
+}
+set skew_groups [dict create]
+foreach inst [lsort -unique $captures] {
+  set launched [find_timing_paths -from [sta::find_pin "[$inst getName]/CLK"] -path_delay max]
+  if {[llength $launched] && [sta::time_sta_ui [[lindex $launched 0] slack]] < $skew_bound} continue
+  set clock_iterm [$inst findITerm CLK]
+  dict lappend skew_groups [[$clock_iterm getNet] getName] $clock_iterm
+}
+
+# Latest offset from the register mean over both corners, in ps
+proc skew_offset {clock_iterms means} {
+  set worst -1e9
+  foreach clock_iterm $clock_iterms {
+    set pin [sta::find_pin "[[$clock_iterm getInst] getName]/CLK"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner time} [dict get $times clk] {
+      set worst [expr {max($worst, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
+    }
+  }
+  return $worst
+}
+
+set skew_buffers {}
+set index 0
+dict for {leaf_name clock_iterms} $skew_groups {
+  set leaf_net [$block findNet $leaf_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_sizes 0]_ASAP7_75t_$vt] useful_skew_$index]
+  set net [odb::dbNet_create $block useful_skew_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach clock_iterm $clock_iterms {
+    $clock_iterm connect $net
+    lassign [[$clock_iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $clock_iterms]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  lappend skew_buffers [dict create buffer $buffer net $net leaf $leaf_net iterms $clock_iterms \
+                            best "" offset -1e9]
+  incr index
+}
+
+# Every buffer takes each size in turn, so one estimate serves all.
+foreach size $skew_sizes {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+  foreach entry $skew_buffers {
+    [dict get $entry buffer] swapMaster $master
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set updated {}
+  foreach entry $skew_buffers {
+    set offset [skew_offset [dict get $entry iterms] $skew_means]
+    if {$offset <= $skew_bound && $offset > [dict get $entry offset]} {
+      dict set entry best $master
+      dict set entry offset $offset
+    }
+    lappend updated $entry
+  }
+  set skew_buffers $updated
+}
+
+set kept 0
+foreach entry $skew_buffers {
+  set buffer [dict get $entry buffer]
+  if {[dict get $entry best] ne ""} {
+    $buffer swapMaster [dict get $entry best]
+    incr kept
+    continue
+  }
+  foreach clock_iterm [dict get $entry iterms] {
+    $clock_iterm connect [dict get $entry leaf]
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy [dict get $entry net]
+}
+estimate_parasitics -placement
+utl::report "Useful skew: $kept of [llength $skew_buffers] input register groups clocked later"
+
+# ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 
-# The chains' hold is repaired with the scan enable and scan mode set, so
-# that every flop takes SI. Hold does not depend on the period.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# The chains' hold is repaired in scan shift. Hold does not depend on
+# the period.
+scan_shift 1
 repair_timing -hold -hold_margin 15
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+scan_shift 0
 
 # Without buffer removal, which would take out the hold buffers just placed
 repair_timing -setup -repair_tns 100 -skip_buffer_removal

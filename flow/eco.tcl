@@ -29,32 +29,27 @@ proc worst {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-# Scan shift: every flop takes SI
-proc shift_mode {on} {
-  set_case_analysis $on [get_ports {scan_en scan_mode}]
-}
-
 # Runs body once for each path end that misses hold by less than
 # hold_margin, in the functional mode and then in scan shift, with
 # path_end set in the caller
 proc foreach_hold_end {body} {
   foreach mode {0 1} {
-    shift_mode $mode
+    scan_shift $mode
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                      -slack_max $::hold_margin] {
       uplevel 1 [list set path_end $end]
       uplevel 1 $body
     }
   }
-  shift_mode 0
+  scan_shift 0
 }
 
 proc summary {when} {
   set setup [worst max]
   set hold  [worst min]
-  shift_mode 1
+  scan_shift 1
   set shift_hold [worst min]
-  shift_mode 0
+  scan_shift 0
   set slew [sta::max_slew_violation_count]
   utl::report [format "%s: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations" \
       $when $setup $hold $shift_hold $slew]
@@ -217,11 +212,48 @@ if {$route_edits} {
 
   # The scan enable's nets are repaired too, with the case analysis of the
   # functional mode lifted: that mode holds scan_en at 0 and would hide
-  # their slew. The 10% margin is that of global routing.
+  # their slew. The 20% margin is that of global routing.
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10
-  shift_mode 0
+  repair_design -slew_margin 20
   utl::report "ECO: [sta::max_slew_violation_count] slew violations after the slew repair"
+
+  # The resizer judges slew on its own wire estimate, and on route-4's
+  # database it left a BUFx10 net of 67 OA211 inputs at 382 ps on the
+  # extracted wires. The routing that follows can also take a net near
+  # the limit over it. On every net with at least two loads within 10% of
+  # the 320 ps input limit, those loads get a buffer of their own, placed
+  # at their centre.
+  set slew_limit  320.0
+  set slew_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_$vt]
+  set slew_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < 0.9 * $slew_limit} continue
+      lappend loads $pin
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + [um $load_x]}]
+      set y [expr {$y + [um $load_y]}]
+    }
+    set count [llength $loads]
+    if {$count < 2 || $driver eq "" || [sta::is_clock $driver]} continue
+    insert_buffer -load_pins $loads -buffer_cell [$slew_master getName] \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    incr slew_buffers
+  }
+  scan_shift 0
+  utl::report "ECO: $slew_buffers buffers for loads near the slew limit, [sta::max_slew_violation_count] slew violations left"
 
   # ---------------------------------------------------------------------
   # Hold buffers

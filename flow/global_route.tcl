@@ -3,6 +3,7 @@
 # =====================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 load_stage 4_3_cts_repair.odb corners
 set_propagated_clock [all_clocks]
@@ -35,14 +36,17 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 # Repair
 # ---------------------------------------------------------------------
 
-# Slew is repaired with 10% of margin: route-3's extracted wires took 46 pins
-# past the 320 ps limit that the global routes had kept. The scan enable's
-# nets are repaired with the functional mode's case analysis lifted, since
-# it holds scan_en at 0 and hides their slew (route-4: up to 470 ps on the
-# extracted wires of two of them).
+# Slew is repaired with 20% of margin. Without margin, route-3's extracted
+# wires took 46 pins past the 320 ps limit that the global routes had
+# kept. With 10%, the global routes on route-4's database read up to 26%
+# under the extracted wires on nets of many loads (a BUFx10 net of 67
+# inputs, 282 ps against 382). The scan enable's nets are repaired with
+# the functional mode's case analysis lifted, since it holds scan_en at 0
+# and hides their slew (route-4: up to 470 ps on the extracted wires of
+# two of them).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
@@ -68,6 +72,9 @@ estimate_parasitics -global_routing
 # Reports
 # ---------------------------------------------------------------------
 
+# The global routes' clock arrivals came within 5 ps of route-4's
+# extracted ones at the port registers.
+report_clock_tree $reports/5_1_clock_tree.rpt
 report_design_area
 report_tns
 report_wns
