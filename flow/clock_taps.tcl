@@ -16,12 +16,14 @@ set vt      $::env(PRIMARY_VT_TAG)
 # Registers on long clock wires
 # ---------------------------------------------------------------------
 
-# A register whose clock pin sees more than 60 ps of slew at SS gets a
+# A register whose clock pin sees more than 45 ps of slew at SS gets a
 # BUFx4 of its own beside it, ahead of the balance that then places its
 # arrival. On route-3 these were the grid's enable and read-done flops,
 # which hang on an upper level of the grid's tree near their SRAMs (79 ps
-# at TT against the limit of 60).
-set slew_limit  60.0
+# at TT against the limit of 60). The bound sits under the limit because
+# route-6's extracted slew at TT came out 25% over this estimate at SS on
+# two leaf nets of accumulator bank 7 (64.8 ps against 51.7).
+set slew_limit  45.0
 set slew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
 set slow_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
