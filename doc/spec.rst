@@ -755,8 +755,10 @@ level of the tree. The tree below them is built with the wire RC of M5,
 where its trunks run, and the tree builder balances the gated branches
 against the ungated one with delay buffers. It adds no dummy loads. The
 steps after it estimate clock wires with the RC of M6, which came closest
-to the extracted clock arrivals of a routed layout. A register whose clock pin sees more than 60 ps of slew at SS is given a
-``BUFx4`` of its own beside it before the leaf balance.
+to the extracted clock arrivals of a routed layout. A register whose
+clock pin sees more than 45 ps of slew at SS on that estimate is given a
+``BUFx4`` of its own beside it before the leaf balance, which keeps the
+extracted slew under the 60 ps limit at TT.
 
 Its balance is then measured and trimmed (leaf balance). The registers of
 each leaf net are timed at SS; a delay buffer of the tree builder is taken

@@ -9,9 +9,9 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of the final database of run route-4](runs/hfe_final.png)
+![Placement of the final database of run route-6](runs/hfe_final.png)
 
-The picture shows the final database of run route-4: the SRAM column of the packet buffer and
+The picture shows the final database of run route-6: the SRAM column of the packet buffer and
 the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
@@ -21,70 +21,67 @@ solver port (cyan) on the east edge.
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
 `TRACKER_ENTRIES` = 128 (the planned size); four later changes carry their
 reasons from reports (d881d66, the response ring of 989e1f7, the power
-changes of ad6746a and the read-credit path of 3df7eee). Run route-4
-(`runs/route-4.rst`, RTL ad6746a, flow of commit 8e99c70) is the last run
-whose whole sign-off is recorded in the table below. It ends SIGNOFF FAIL
-with 21 checks passing. Routing, DRC and LVS are clean; the command
-counted them failing only because their pending rows had gone stale,
-and those rows are now removed. Setup misses by
-17.3 ps at SS on one port path, hold by 11.8 ps at FF, slew on two scan
-enable nets and one wide net, port register skew by 1.6 ps, VDD drop by
-0.007 points, and the quarter-rate power ratio reads 41.4% against 40%.
-Every miss stands in `signoff/pending`.
+changes of ad6746a and the read-credit path of 3df7eee). Run route-6
+(`runs/route-6.rst`, commit 0a844d1) is one `make signoff` from an empty
+build folder: every stage, the whole sign-off and the project's own
+checks in one go, in 4 hours 10 minutes. Its sign-off ends SIGNOFF FAIL
+with 24 checks passing. Hold, slew, port register skew, IR drop,
+routing, DRC and LVS pass. Setup misses by 21.1 ps at SS on the solver's
+request port (into the skid fields' load multiplexers) and by 24.5 ps on
+the `sol_req_ready` output, and clock slew at TT by 4.8 ps on two leaf
+nets; of the own checks, the quarter-rate power ratio reads 41.7%
+against 40% and the SRAM clock lead misses at FF. Every miss stands in
+`signoff/pending`.
 
-Route-4's ECO stage made threshold swaps only, since the routing of its
-hold and slew buffers stopped three times on a pin that the router found
-without an access point (DRT-1231). Trial L (`runs/route-4.rst`, section
-10) routed those buffers with the whole block routed again from its
-global routes: its sign-off met hold at every corner and cleared the scan
-enable slew, with setup at -27.4 ps on a clock gate enable. The ECO stage
-now works that way; no `make signoff` has run with it yet.
-
-Run route-5 (RTL 3df7eee, with the scan enable nets
-repaired at global routing) cleared every slew miss at global routing
-but was stopped there at -38.5 ps: the read-credit change did not
-shorten its path (`runs/route-5.rst`). The port paths lose most of
-their time to the 5% derates on two clock paths of about 500 ps that
-part at the clock port (`runs/route-4.rst`, section 9).
+The flow after route-6 (`runs/route-6.rst`, section 8) estimates clock
+wires with M6 RC after the tree, clocks input registers that miss setup
+up to 25 ps later, times scan shift on the flops' scan enables, repairs
+slew with a 20% margin and buffers the loads near the slew limit in the
+ECO, and gives a clock slew buffer from 45 ps at SS. Run again from the
+tree to global routing, it reached -28.5 ps and TNS -355.4 ps (trial Q;
+-19.4 and -100.6 ps without the 45 ps bound, trial P) where route-6 had
+-38.5 and -775.5 ps; no run has yet taken it through routing and
+sign-off.
 
 ## Targets and results
 
 The measured figures are listed below with the run that gave them (see
 `runs/README.rst`). The design is flat, so the sign-off command's own
-timing is the flat timing. All figures are from run route-4 unless the
+timing is the flat timing. All figures are from run route-6 unless the
 run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -17.3 ps, 2 endpoints (sol_req_valid into sol_req_ready); TT +98.5 ps, FF +161.5 ps | route-4 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | -11.8 ps at FF, 13 endpoints (tracker counter into a register-file scan input); +3.2 ps SS, +0.6 ps TT | route-4 |
-| Setup in scan shift | no violation | +4.50 ns at SS | route-4 |
-| Slew at SS | 320 ps | 67 pins over (88 at FF), worst 456.1 ps on a scan enable net | route-4 |
-| Capacitance | Liberty limits | no pin over | route-4 |
-| Clock slew at TT | 60 ps | 38.2 ps worst, no pin over | route-4 |
-| Port registers from the register mean | 45.5 ps | u_ingress.in_valid_q at 47.1 ps (SS), 48.1 (TT), 48.4 (FF); 2 of 2,128 over; the reset synchronizer's early stage is a listed clock offset | route-4 |
-| Static IR drop at workload power | <= 2.4% | VDD 2.407%, VSS 2.215% (estimate) | route-4 |
-| Idle standard-cell power | <= 15% of full load | 4.06 of 32.66 mW, 12.4% (estimate) | route-4 |
-| Quarter-rate standard-cell power | <= 40% of full load | 13.51 of 32.66 mW, 41.4% (estimate) | route-4 |
-| Full-load power, workload | reported | 90.25 mW, of which 57.58 mW macros (estimate) | route-4 |
-| DRC, LVS, router violations | clean | clean: 258 deck rules without a marker, no shape missing from the GDS, no short or open | route-4 |
-| Routing rules of sign-off | clean | 0 violations | route-4 |
-| Global routing overflow, M2 to M7 | 0 | 0 | route-4 |
-| Equivalence, RTL comparison, gate simulation | pass | pass | route-4 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-4 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-4 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-4 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-4 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | 100% of 767 lines, 100% of 452 branches | route-4 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 16, 25, 26 and 95 listed | route-4 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,713 synthesized cells; 47,020 without buffers and ties at sign-off; 64,881 instances without fill, tap and decap | route-4 |
-| Flops behind clock gates | >= 90% | 94.77% of 12,229 | route-4 |
-| SLVT share | <= 35% | 6.31% of 64,881 | route-4 |
-| Starting utilization | 54% | 53.96% (core 218.214 x 208.170 um) | route-4 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-4 |
-| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-4 final netlist |
-| No unknown control output after reset | passes | pass | route-4 final netlist |
-| SRAM clock lead | 60 to 100 ps at every corner | 39.9 to 105.6 ps at SS, -2.0 to 53.7 ps at FF | route-4 tree repair (placement estimate) |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -21.1 ps, 31 endpoints (sol_req_valid into the solver's skid fields); TT +61.2 ps, FF +99.4 ps | route-6 |
+| Output setup at SS | no violation | -24.5 ps, 26 of 569 endpoints (u_solver.sol_req_ready to its port); TT +77.0 ps | route-6 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | +20.3 ps SS, +13.2 ps TT, +5.9 ps FF | route-6 |
+| Setup in scan shift | no violation | +4.52 ns at SS | route-6 |
+| Slew | 320 ps | no pin over; worst 301.1 ps at SS, 318.7 ps at FF | route-6 |
+| Capacitance | Liberty limits | no pin over | route-6 |
+| Clock slew at TT | 60 ps | 64.8 ps, 15 of 12,229 pins over (two leaf nets of accumulator bank 7) | route-6 |
+| Port registers from the register mean | 45.45 ps | 21.8 ps at SS, 27.5 ps at TT, 30.3 ps at FF; none of 2,131 over | route-6 |
+| Static IR drop at workload power | <= 2.4% | VDD 2.279%, VSS 2.251% (estimate) | route-6 |
+| Idle standard-cell power | <= 15% of full load | 4.06 of 33.05 mW, 12.3% (estimate) | route-6 |
+| Quarter-rate standard-cell power | <= 40% of full load | 13.77 of 33.05 mW, 41.7% (estimate) | route-6 |
+| Full-load power, workload | reported | 90.6 mW, of which 57.55 mW macros (estimate) | route-6 |
+| DRC, LVS, router violations | clean | clean: 258 deck rules without a marker, no shape missing from the GDS, no short or open | route-6 |
+| Routing rules of sign-off | clean | 0 violations | route-6 |
+| Global routing overflow, M2 to M7 | 0 | 0 | route-6 |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-6 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-6 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-6 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-6 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-6 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100% of 769 lines, 100% of 458 branches | route-6 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors listed in `runs/route-4.rst` | route-6 |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,710 synthesized cells; 46,832 without buffers and ties at sign-off; 64,712 instances without fill, tap and decap | route-6 |
+| Flops behind clock gates | >= 90% | 94.77% of 12,229 | route-6 |
+| SLVT share | <= 35% | 3.75% of 64,712 | route-6 |
+| Starting utilization | 54% | 54.03% (core 218.160 x 207.900 um) | route-6 |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-6 |
+| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-6 final netlist |
+| No unknown control output after reset | passes | pass | route-6 final netlist |
+| SRAM clock lead | 60 to 100 ps at every corner | 65.3 to 104.1 ps at SS, 12.3 to 49.9 ps at FF | route-6 tree repair (placement estimate) |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
@@ -110,7 +107,7 @@ go under `build/`.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
 | `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow, one database a stage |
 | `make views` | hand-off views: GDS, abstract LEF, timing models at the slow, typical and fast corners, netlist, SPEF and SDC |
-| `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make check-floorplan` | the project's own checks, each first shown failing on a planted fault |
+| `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make check-floorplan` | the project's own checks; the first four each first show a planted fault failing, the floorplan rules run on the good databases only |
 
 `.ci/run` installs what it needs and calls `make test`.
 
