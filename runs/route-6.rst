@@ -197,8 +197,9 @@ tree repair database that route-5 and route-6 share buffered 19 nets
 After detailed routing the worst path ran from ``sol_req_valid`` into
 the skid fields' load multiplexers (-49.5 ps before the ECO). The enable
 reaches 133 multiplexers through one BUFx24 (124.5 fF), and the NOR2 at
-the far end of that net took 166 ps; at global routing the same path
-had read -26.8 ps. Its capture registers' early clock arrived 75.8 ps
+the far end of that net took 166 ps; at global routing the worst path
+into the request fields had read -26.8 ps (``u_solver.sreq_data[57]``, a
+head field). Its capture registers' early clock arrived 75.8 ps
 ahead of the reference register's late clock (456.5 against 532.3 ps).
 
 8. Trials at global routing
