@@ -328,3 +328,55 @@ same rules with only the requirements and the specification (sections 7.1,
      - Medium
      - Section 6.1 states that slots alternate per flit.
      - ``test=latency``
+
+4. Review of the clock tree change
+==================================
+
+Section 12.3 changed after run route-6: clock wires estimated with M6 RC
+after the tree, a clock slew buffer from 45 ps at SS, and input
+registers that miss setup clocked up to 25 ps late. The change was
+reviewed by the same rules, with only the requirements and the changed
+specification. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - A solver request data bit whose capture register is clocked 25 ps
+       late: at FF with 0 ps minimum input delay, one multiplexer stage of
+       14.4 ps against 26.25 ps of derated lateness and 8 ps of hold
+       uncertainty leaves -19.85 ps (+6.4 ps before the change).
+     - Medium
+     - The tree repair's hold pass runs after the late clocks are set and
+       buffers those inputs; section 12.3 states the cost. Trial P's
+       databases held 8,714 hold buffers against route-6's 8,803.
+     - sign-off hold at FF
+   * - DR-27
+     - A register whose started paths have exactly 25 ps of slack: the
+       added buffer is derated late, so those paths end at -1.25 ps, and
+       the estimate's error is not allowed for on them.
+     - Medium
+     - A register is clocked later only where its started paths have 1.2
+       times the bound (30 ps).
+     - sign-off setup at SS, output setup
+   * - DR-28
+     - Scan shift from a chain neighbour at the mean into a register 25 ps
+       late: 30 ps of derated clock-to-output against 34.25 ps required at
+       FF, -4.25 ps (+22 ps before).
+     - Low
+     - The tree repair's shift pass times every chain on the flops' scan
+       enables and buffers such hops (2 buffers in trial P).
+     - sign-off hold in scan shift at FF, ``make scan-sim``
+   * - DR-29
+     - The 60 ps clock pin slew limit at TT stood only in section 12.3;
+       section 14.1 listed no check for it.
+     - Low
+     - Section 14.1 lists the clock pin slew and port register limits
+       with sign-off's clocks check.
+     - sign-off clocks check

@@ -786,8 +786,11 @@ candidate at both corners. The lead is made of cell delay, so at FF it is
 about half of the SS figure.
 
 An input register is clocked later only where the paths that it starts
-can pay for it. The port registers may sit 45.45 ps from the register
-mean, so 25 ps leaves room for the estimate's error.
+have 1.2 times the 25 ps. The port registers may sit 45.45 ps from the
+register mean, so 25 ps leaves room for the estimate's error. The short
+paths from the data inputs into such a register, and the scan hop into
+it, need about 20 ps more hold at FF, which the tree repair's hold passes
+in both modes add.
 
 The core reset passes through about twenty levels of logic into the
 pipeline registers and the enables of the unit gates, whose clock pins lead
@@ -836,6 +839,9 @@ Block-complete port          500 ps outside the block, output                   
 APB port                     5 ns outside the block, input and output               sign-off timing
 Scan ports                   50% of the mode's period                               sign-off timing
 Port driver and load         ``BUFx4_ASAP7_75t_R``, 10 fF                           sign-off timing
+Port registers               within 45.45 ps (5%) of the register mean, every       sign-off clocks
+                             corner
+Clock pin slew               at most 60 ps at the typical corner                    sign-off clocks
 Fold, random order           at least 500 payload flits per 1,000 cycles            sign-off goals
 Fold, banked stream          at least 1,000 flits per 1,000 cycles, headers         sign-off goals
                              included

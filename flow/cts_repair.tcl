@@ -25,8 +25,10 @@ report_clock_tree $reports/4_3_clock_tree_built.rpt
 # SD per register on route-4). Each leaf net's registers that need it
 # get one buffer of their own at their centre, of the candidate size that
 # takes them latest within the bound, or none if no size keeps them in.
-# A register whose own paths have less slack than the bound, such as one
-# that also starts an output port's path, keeps its clock.
+# A register keeps its clock unless the paths that it starts have 1.2
+# times the bound: the added buffer is derated late at 5%, and the
+# estimate's error applies to those paths too. One that also starts an
+# output port's path usually keeps it.
 set block       [ord::get_db_block]
 set vt          $::env(PRIMARY_VT_TAG)
 set skew_bound  25.0
@@ -45,7 +47,7 @@ foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_co
 set skew_groups [dict create]
 foreach inst [lsort -unique $captures] {
   set launched [find_timing_paths -from [sta::find_pin "[$inst getName]/CLK"] -path_delay max]
-  if {[llength $launched] && [sta::time_sta_ui [[lindex $launched 0] slack]] < $skew_bound} continue
+  if {[llength $launched] && [sta::time_sta_ui [[lindex $launched 0] slack]] < 1.2 * $skew_bound} continue
   set clock_iterm [$inst findITerm CLK]
   dict lappend skew_groups [[$clock_iterm getNet] getName] $clock_iterm
 }

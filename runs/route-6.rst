@@ -245,5 +245,9 @@ tree changed, 10 of 68 input register groups fitted the useful skew
 bound, and global routing reached -28.5 ps and TNS -355.4 ps, worse than
 trial P and better than route-6; the worst path is again
 ``sol_req_valid`` into ``sol_req_ready``, which moved by 10 ps between
-the trials with no change on it. The flow as committed is trial Q's.
-None of the trials went through detailed routing.
+the trials with no change on it. The flow as committed is trial Q's,
+with one change from the review of the changed plan
+(``doc/design_review.rst``, DR-26 to DR-29): a register is clocked later
+only where the paths it starts have 30 ps of slack, 1.2 times the bound,
+which no trial ran with. None of the trials went through detailed
+routing.
