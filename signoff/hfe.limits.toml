@@ -127,3 +127,10 @@ min    = 1000
 [[goal]]
 figure = "bench_complete_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen
+# RTL's synthesized cells plus the macros gives a core of 218.160 x
+# 207.900 um and a die of 222.480 x 212.220 um (47,214.7 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 47215
