@@ -63,8 +63,9 @@ estimate_parasitics -placement
 # Each macro is clocked from a net of its own unit's tree, through a buffer
 # of its own beside that net's driver. The tap is chosen so that the clock
 # pin leads the mean of the registers that drive the macro's inputs by 60
-# to 100 ps at both corners. The lead gives the macro's inputs their hold
-# margin and its read path the time.
+# to 100 ps at SS. The lead gives the macro's inputs their hold margin and
+# its read path the time. It is cell delay and about halves at FF, where
+# it is only reported and sign-off's checks at the macro pins decide.
 set lead_low  60.0
 set lead_high 100.0
 set reach_um  150.0
@@ -182,10 +183,10 @@ for {set round 0} {$round < $trials} {incr round} {
     set leads {}
     set score 1e9
     foreach corner {slow fast} {
-      set lead [expr {[dict get $entry means $corner] - [late_arrival [sta::find_pin "$name/clk"] $corner]}]
-      lappend leads $lead
-      set score [expr {min($score, $lead - $lead_low, $lead_high - $lead)}]
+      lappend leads [expr {[dict get $entry means $corner] - [late_arrival [sta::find_pin "$name/clk"] $corner]}]
     }
+    set lead  [lindex $leads 0]
+    set score [expr {min($lead - $lead_low, $lead_high - $lead)}]
     if {$score > [dict get $entry score]} {
       dict set macros $name score $score
       dict set macros $name best [concat [lrange $candidate 1 2] $leads]

@@ -51,9 +51,9 @@ export CLOCK_GATE_MIN_FLOPS   = 4
 # Floorplan and placement
 # ---------------------------------------------------------------------
 
-# The aspect ratio is height over width of the plan (205 by 215 um).
-export CORE_UTILIZATION      = 54
-export CORE_ASPECT           = 0.9535
+# Core outline fixed at the RTL freeze (die 222.480 x 212.220 um)
+export CORE_WIDTH            = 218.160
+export CORE_HEIGHT           = 207.900
 export CORE_MARGIN           = 2.16
 export MACRO_HALO            = 2.16
 export CHANNEL_WIDTH         = 24

@@ -18,7 +18,10 @@ report_clock_tree $reports/4_3_clock_tree_built.rpt
 # Useful skew at the input ports
 # ---------------------------------------------------------------------
 
-# Registers that capture a port input and miss setup are clocked later,
+# Registers that capture a port input within 20 ps of missing setup are
+# clocked later, since the placement estimate reads those paths short:
+# route-6's request field path had +15.5 ps here and -21.1 ps at
+# sign-off. They are clocked later
 # by up to 25 ps after the register mean at either corner. The port
 # registers may sit 45.45 ps (5% of the period) from the mean, and the
 # rest covers the estimate's error against the extracted clock (4.8 ps
@@ -38,7 +41,7 @@ lassign [::clock_arrival::measure clk] clock_name latencies skew_means
 set inputs [get_ports -filter "direction == input" {net_* sol_*}]
 set captures {}
 foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max 0.0] {
+                      -endpoint_path_count 1 -slack_max 20.0] {
   set iterm [sta::sta_to_db_pin [$path_end pin]]
   if {$iterm ne "NULL" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
     lappend captures [$iterm getInst]

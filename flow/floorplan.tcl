@@ -26,19 +26,20 @@ utl::report [format "Standard-cell area %.1f um2, macro area %.1f um2" $cell_are
 # Outline
 # ---------------------------------------------------------------------
 
-# The core is sized from the starting utilization with a fixed aspect
-# ratio, then rounded to whole sites and rows.
+# The outline is fixed at the RTL freeze: route-6's core, sized then from
+# the frozen RTL's synthesized area at 54% starting utilization.
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} break
 }
 set site_width   [um [$site getWidth]]
 set row_height   [um [$site getHeight]]
-set utilization  [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_width   [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set core_height  [expr {$core_width * $::env(CORE_ASPECT)}]
-set core_width   [expr {round($core_width / $site_width) * $site_width}]
-set core_height  [expr {round($core_height / $row_height) * $row_height}]
+set core_width   $::env(CORE_WIDTH)
+set core_height  $::env(CORE_HEIGHT)
+foreach {length pitch} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "Core side $length um is not a whole number of $pitch um steps"
+  }
+}
 set margin       $::env(CORE_MARGIN)
 set die_width    [expr {$core_width + 2 * $margin}]
 set die_height   [expr {$core_height + 2 * $margin}]

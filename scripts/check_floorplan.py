@@ -145,15 +145,16 @@ def check_settings(report, settings):
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         problems.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
     try:
-        if abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION_PCT) > 1e-9:
-            problems.append(f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, not {UTILIZATION_PCT:g}")
+        for name in ("CORE_WIDTH", "CORE_HEIGHT"):
+            if float(settings[name]) <= 0.0:
+                problems.append(f"{name} is {settings[name]}")
         if float(settings["MACRO_HALO"]) < HALO_UM:
             problems.append(f"MACRO_HALO is {settings['MACRO_HALO']}, under {HALO_UM:g} um")
         if float(settings["CHANNEL_WIDTH"]) < CHANNEL_UM:
             problems.append(f"CHANNEL_WIDTH is {settings['CHANNEL_WIDTH']}, under {CHANNEL_UM:g} um")
     except (KeyError, ValueError) as error:
         problems.append(f"setting missing or unreadable: {error}")
-    report.result("settings", problems, f"signals on M1 to {TOP_SIGNAL_LAYER}, utilization, halo and channel settings")
+    report.result("settings", problems, f"signals on M1 to {TOP_SIGNAL_LAYER}, outline, halo and channel settings")
 
 
 def check_utilization(report, block):
