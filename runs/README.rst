@@ -33,7 +33,7 @@ route-4       ad6746a     GDS, sign-off    -17.3     -19       -11.8     0      
 route-5       3df7eee     global routing   -38.5     -776      +2.1      0           n/a      27,162
 route-6       3df7eee     GDS, sign-off    -21.1     -355      +5.9      0           0        27,162
 trial P       3df7eee     global routing   -19.4     -101      -2.2      0           n/a      27,158
-trial Q       3df7eee     global routing   -28.5     -355      -1.2      0           n/a      27,140
+trial Q       3df7eee     GDS, sign-off    -28.9     -624      +0.4      0           0        27,140
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -43,8 +43,8 @@ of the functional mode at either corner as the flow reports it.
 
 The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
-``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst`` and
-``route-6.rst``. Runs ir-1 and eco-1 worked on route-1's
+``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``,
+``route-6.rst`` and ``trial-q.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
@@ -54,7 +54,9 @@ sign-off's sum over the missing endpoints), and the area at global
 routing; its DRC column is sign-off's, and so are route-6's. Route-6 is
 the whole flow from an empty build folder in one ``make signoff``; trials
 P and Q ran its clock taps, tree repair and global routing again with the
-flow changes of ``route-6.rst`` section 8, and were not routed further.
+flow changes of ``route-6.rst`` section 8. Trial P was not routed further;
+trial Q was routed and signed off, and its row gives sign-off's setup at
+SS, TNS and hold at FF (``trial-q.rst``).
 Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
