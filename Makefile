@@ -37,6 +37,18 @@ cases:
 bench: cases
 	signoff run signoff/hfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
+# Root clock gates closed while their unit is idle, on the RTL and on
+# three spoiled copies, and the proof behind mutant survivor 95. The gate
+# bench wraps the sign-off bench and takes the cell models of its build.
+.PHONY: gate-check survivors
+gate-check: bench
+	bash tb/gate_check.sh --bad build/signoff/bench/bench/models.sv build/gate_check_bad
+	bash tb/gate_check.sh build/signoff/bench/bench/models.sv build/gate_check
+
+survivors:
+	bash formal/run_bank_given.sh --bad build/bank_given_bad
+	bash formal/run_bank_given.sh build/bank_given
+
 # ---------------------------------------------------------------------
 # Physical design
 # ---------------------------------------------------------------------
@@ -152,22 +164,40 @@ bump-sources: $(RESULTS)/2_4_pdn.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
 
-# Hand-off views: GDS, abstract, timing model at each corner, netlist,
-# parasitics and constraints
-VIEWS := build/views
-VIEW_CORNERS := slow typical fast
+# Hand-off views: GDS, abstract, timing models, netlist, parasitics,
+# constraints and power. They are taken from the sign-off's parasitics
+# and power runs, so those must have run first.
+VIEWS         := build/views
+VIEW_CORNERS  := SS TT FF
+VIEWS_SIGNOFF := build/signoff
+VIEWS_INPUTS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF)/hfe/parasitics/$(corner).spef) \
+                 $(foreach load,idle quarter full,$(VIEWS_SIGNOFF)/power_$(load)/report.json)
 
-.PHONY: views
+.PHONY: views views-check
 views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+	for file in $(VIEWS_INPUTS); do \
+	    test -s $$file || { echo "$$file is missing: run make signoff-run power-runs first"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
+	    cp $(VIEWS_SIGNOFF)/hfe/parasitics/$$corner.spef $(VIEWS)/hfe_$$corner.spef; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc \
+	    VIEWS_DIR=$(abspath $(VIEWS))
+	for corner in $(VIEW_CORNERS); do \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	        VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS); \
+	        VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)); \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/hfe.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/hfe.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/hfe.spef
-	cp constraints/hfe_func.sdc constraints/hfe_common.sdc constraints/hfe_shift.sdc $(VIEWS)/
+	python3 scripts/views_power.py --signoff $(VIEWS_SIGNOFF) --views $(VIEWS)
+
+# Each view read back by the tool that uses it, after the check has
+# failed on a spoiled copy
+views-check:
+	python3 scripts/views_check.py --views $(VIEWS) --work $(FLOW_BUILD)/views_check --selftest
+	python3 scripts/views_check.py --views $(VIEWS) --work $(FLOW_BUILD)/views_check
 
 # ---------------------------------------------------------------------
 # Sign-off
@@ -178,7 +208,7 @@ views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
 # not measure. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_THREADS := 4
-OWN_CHECKS := power-ratios design-metrics scan-sim reset-sim check-floorplan
+OWN_CHECKS := power-ratios design-metrics scan-sim reset-sim check-floorplan sram-lead views views-check
 
 .PHONY: signoff signoff-run $(OWN_CHECKS) power-runs
 signoff: $(RESULTS)/6_final.gds
@@ -210,11 +240,17 @@ scan-sim: $(RESULTS)/6_final.odb
 reset-sim: $(RESULTS)/6_final.odb
 	python3 scripts/reset_sim.py --selftest
 
+# SRAM clock lead at SS on the extracted layout; a spoiled copy fails first
+sram-lead: $(RESULTS)/6_final.odb
+	python3 scripts/sram_lead.py --bad --db $<
+	python3 scripts/sram_lead.py --db $<
+
 design-metrics: $(RESULTS)/6_final.odb
 	python3 scripts/design_metrics.py --bad --db $<
 	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
 
-# The test command of CI: bench and mutants, the flow through placement,
-# the early sign-off and the floorplan rules
+# The test command of CI: bench and mutants, the gate bench and the
+# survivor proof, the flow through placement, the early sign-off and the
+# floorplan rules
 .PHONY: test
-test: bench place early check-floorplan
+test: bench gate-check survivors place early check-floorplan

@@ -7,24 +7,56 @@
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
-file mkdir $views
 
 source $::env(PLATFORM_TCL)
-set libraries [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
 foreach lib [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $views/hfe_$corner.spef
 
-# The model's arcs start at the pins. The driving cell of the SDC would
-# add its own delay to every arc, clock pins included.
-set_input_transition 0 [all_inputs]
+# The integration constraints without set_driving_cell, as written by
+# views_sdc.tcl. They propagate both clocks, so every clock arc carries
+# the insertion delay of the tree.
+read_constraints $::env(OBJECTS_DIR)/views_model.sdc
 
-write_timing_model -library_name hfe_$corner $views/hfe_$corner.lib
-if {$corner eq "typical"} {
+set lib $views/hfe_$corner.lib
+write_timing_model -library_name hfe_$corner -cell_name hfe $lib
+
+# ---------------------------------------------------------------------
+# Supply pins of the model
+# ---------------------------------------------------------------------
+
+# write_timing_model gives VDD and VSS as signal inputs, which the top
+# would take for ports to drive. They become pg_pins at the corner's
+# voltage.
+set file [open $lib]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
+set maps ""
+foreach net [[ord::get_db_block] getNets] {
+  switch [$net getSigType] {
+    POWER   { set type primary_power; set level $voltage }
+    GROUND  { set type primary_ground; set level 0.0 }
+    default { continue }
+  }
+  set name [$net getName]
+  set pin "\n    pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \\S+;\\s*\\}"
+  set pg_pin "\n    pg_pin(\"$name\") {\n      voltage_name : \"$name\";\n      pg_type : $type;\n    }"
+  if {[regsub $pin $text $pg_pin text] != 1} {
+    error "$lib: no signal pin $name to make a pg_pin"
+  }
+  append maps "\n  voltage_map ($name, $level);"
+}
+if {[regsub {\n  voltage_unit[^\n]*} $text "&$maps" text] != 1} {
+  error "$lib: no voltage_unit"
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+
+if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/hfe.lef
 }

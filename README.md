@@ -101,13 +101,15 @@ go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the flow through placement, early sign-off on the placed database, floorplan rules |
+| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the root clock gate bench and the proof behind mutant survivor 95, the flow through placement, early sign-off on the placed database, floorplan rules |
 | `make signoff` | the flow from synthesis to GDS, the whole sign-off run (`signoff run signoff/hfe.toml`, both modes, SS, TT and FF), then the project's own checks; outside CI |
 | `make model` | the two Murphi models of the accumulator's ordering protocol, and the same with a planted fault, which must fail |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
 | `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow, one database a stage |
-| `make views` | hand-off views: GDS, abstract LEF, timing models at the slow, typical and fast corners, netlist, SPEF and SDC |
-| `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make check-floorplan` | the project's own checks; the first four each first show a planted fault failing, the floorplan rules run on the good databases only |
+| `make views` | hand-off views: GDS, abstract LEF, timing models at SS, TT and FF, netlist, SPEF at each corner, a stand-alone integration SDC and the three power reports; needs the sign-off run and the power runs |
+| `make views-check` | reads each view back with the tool that uses it, after failing on a spoiled copy |
+| `make gate-check`, `make survivors` | the root clock gate bench (each unit's gate closed while the unit is idle) and the PDR proof for mutant survivor 95, each after its planted fault |
+| `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make sram-lead`, `make check-floorplan` | the project's own checks; the first five each first show a planted fault failing, the floorplan rules run on the good databases only |
 
 `.ci/run` installs what it needs and calls `make test`.
 
@@ -115,8 +117,10 @@ The project's own checks cover what the sign-off command does not measure:
 the idle and quarter-rate power ratios (from three runs of the command's own
 power check), flops behind clock gates, the SLVT share, the starting
 utilization, the scan shift through every chain and the four-state reset
-simulation. `flow/clock_report.tcl` reports insertion delay, spread, port
-register skew and the SRAM clock lead at both corners for each stage.
+simulation, and the SRAM clock lead at SS on the extracted layout
+(`scripts/sram_lead.py`, which also reports the FF lead). `flow/clock_report.tcl`
+reports insertion delay, spread, port register skew and the SRAM clock lead at
+both corners for each stage.
 
 ## Layout of the repository
 
