@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+# ====================================================================
+# gate_check.sh    Root clock gate bench on the RTL or mutants
+# ====================================================================
+#
+# Usage: tb/gate_check.sh [--bad] MODELS BUILD
+#
+# Builds hfe_gate_tb on the RTL and passes when every run of design.json
+# passes and each of the five gates was judged closed somewhere. MODELS
+# is the cell model file of a sign-off bench build, which make bench
+# leaves in build/signoff/bench/bench/models.sv. With --bad, three RTL
+# copies are built instead: the ingress gate open whenever the core is
+# out of reset, the tracker busy in SOLVE and UNFOLD, and the unfold gate
+# deaf to the core reset. The run passes only if each fails its check.
+
+set -euo pipefail
+
+bad=0
+if [[ "${1:-}" == "--bad" ]]; then
+    bad=1
+    shift
+fi
+if [[ $# -ne 2 ]]; then
+    echo "usage: bash tb/gate_check.sh [--bad] MODELS BUILD" >&2
+    exit 2
+fi
+models=$(realpath -m "$1")
+build=$(realpath -m "$2")
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+if [[ ! -f "$models" ]]; then
+    echo "GATE CHECK FAIL: no cell models at $models" >&2
+    exit 1
+fi
+rm -rf "$build"
+mkdir -p "$build"
+
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# --------------------------------------------------------------------
+# Build and run one variant
+# --------------------------------------------------------------------
+
+# build_and_run NAME RTL_DIR: one log per run in BUILD/NAME
+build_and_run() {
+    local name=$1 source=$2
+    local folder=$build/$name
+    local files=()
+    mkdir -p "$folder"
+    for file in "${rtl[@]}"; do
+        files+=("$source/$file")
+    done
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+            --x-initial unique --x-assign unique -j 4 \
+            --Mdir "$folder/obj" --top-module hfe_gate_tb -o gate_bench \
+            "$models" "${files[@]}" tb/hfe_tb.sv tb/hfe_gate_tb.sv > "$folder/build.log" 2>&1; then
+        echo "GATE CHECK FAIL: $name does not build, see $folder/build.log" >&2
+        exit 1
+    fi
+    printf '%s\n' "${runs[@]}" | xargs -P 4 -I{} bash -c \
+        'log="$1/$(echo "$2" | tr -c "a-z0-9_=\n" _).log"; timeout 300 "$1/obj/gate_bench" +verilator+seed+1 $2 +period_ns=$3 > "$log" 2>&1 || true' \
+        _ "$folder" {} "$period"
+}
+
+# --------------------------------------------------------------------
+# RTL
+# --------------------------------------------------------------------
+
+if [[ $bad -eq 0 ]]; then
+    build_and_run rtl "$root"
+    status=0
+    for run in "${runs[@]}"; do
+        log="$build/rtl/$(echo "$run" | tr -c 'a-z0-9_=\n' _).log"
+        if grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS" "$log" || ! grep -q "^GATE closed" "$log"; then
+            echo "FAIL  $run: $(grep -m1 -E 'BENCH FAIL|Error|GATE' "$log" || echo 'no verdict')"
+            status=1
+        else
+            echo "PASS  $run: $(grep '^GATE closed' "$log" | sed 's/^GATE closed edges checked: //')"
+        fi
+    done
+    # Every gate must have been judged closed somewhere
+    totals=$(cat "$build"/rtl/*.log | awk -F'[ ,;]+' '/^GATE closed/ {
+        for (i = 1; i < NF; i++) if ($i ~ /^(ingress|accum|grid|tracker|unfold)$/) sum[$i] += $(i + 1)
+    } END { for (u in sum) printf "%s %d\n", u, sum[u] }' | sort)
+    for unit in accum grid ingress tracker unfold; do
+        count=$(awk -v u="$unit" '$1 == u {print $2}' <<< "$totals")
+        if [[ -z "$count" || "$count" -eq 0 ]]; then
+            echo "FAIL  no closed edge of the $unit gate was checked"
+            status=1
+        fi
+    done
+    if [[ $status -eq 0 ]]; then
+        echo "GATE CHECK PASS: ${#runs[@]} runs on the RTL"
+    else
+        echo "GATE CHECK FAIL"
+    fi
+    exit $status
+fi
+
+# --------------------------------------------------------------------
+# Mutants
+# --------------------------------------------------------------------
+
+# mutant NAME MESSAGE FILE OLD NEW: RTL copy with one line changed,
+# which some run must fail with MESSAGE
+mutant() {
+    local name=$1 message=$2 file=$3 old=$4 new=$5
+    local copy=$build/$name/src
+    mkdir -p "$copy/rtl"
+    for source in "${rtl[@]}"; do
+        cp "$source" "$copy/$source"
+    done
+    if [[ $(grep -cF -- "$old" "$copy/$file") -ne 1 ]]; then
+        echo "GATE CHECK FAIL: '$old' is not found exactly once in $file" >&2
+        exit 1
+    fi
+    OLD="$old" NEW="$new" python3 -c "
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+open(path, 'w').write(text.replace(os.environ['OLD'], os.environ['NEW']))" "$copy/$file"
+    build_and_run "$name" "$copy"
+    local caught=()
+    for run in "${runs[@]}"; do
+        log="$build/$name/$(echo "$run" | tr -c 'a-z0-9_=\n' _).log"
+        if grep -qF "$message" "$log"; then
+            caught+=("$run")
+        fi
+    done
+    if [[ ${#caught[@]} -eq 0 ]]; then
+        echo "FAIL  $name: no run failed with '$message'"
+        status=1
+    else
+        echo "PASS  $name: ${#caught[@]} of ${#runs[@]} runs fail (${caught[*]})"
+        grep -h -m1 -F "$message" "$build/$name"/*.log | head -1 | sed 's/^/      /'
+    fi
+}
+
+status=0
+mutant ingress_enable "ingress gate passed an edge" rtl/hfe_clocks.sv \
+    "assign gate_ingress = en_ingress_q | ~rst_core_n;" \
+    "assign gate_ingress = en_ingress_q | rst_core_n;"
+mutant tracker_busy "tracker gate passed an edge" rtl/hfe_tracker.sv \
+    "assign busy = done_valid | fold_done | (phase != phase_q);" \
+    "assign busy = done_valid | fold_done | (phase != {1'b0, phase_q[0]});"
+mutant unfold_reset "unfold gate held an edge during the core reset" rtl/hfe_clocks.sv \
+    "assign gate_unfold  = en_unfold_q  | ~rst_core_n;" \
+    "assign gate_unfold  = en_unfold_q;"
+if [[ $status -eq 0 ]]; then
+    echo "GATE CHECK PASS: every mutant is caught"
+else
+    echo "GATE CHECK FAIL"
+fi
+exit $status
