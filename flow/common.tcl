@@ -4,7 +4,13 @@
 
 # From the clock tree on, the stages time the slow and the fast corner
 # together. The SRAM macros have one typical view, read into both.
-proc load_stage {odb {corners single}} {
+#
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose once, as they are read. Parasitics are
+# therefore in place before them: a placement estimate, or a SPEF read
+# into both corners. Read without wires, route-6's ECO chose a register
+# 19 ps off the mean, and every port path read 26 ps worse than sign-off.
+proc load_stage {odb {corners single} {parasitics ""}} {
   source $::env(PLATFORM_TCL)
   if {$corners eq "single"} {
     foreach lib $::env(LIB_FILES) {
@@ -20,7 +26,6 @@ proc load_stage {odb {corners single}} {
     }
   }
   read_db $::env(RESULTS_DIR)/$odb
-  read_constraints $::env(FUNC_SDC)
 
   source $::env(PLATFORM_DIR)/setRC.tcl
   # M8 and M9 carry only the supply mesh. The platform gives them no
@@ -35,6 +40,14 @@ proc load_stage {odb {corners single}} {
   if {$corners ne "single"} {
     set_wire_rc -clock -layer M6
   }
+
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$parasitics ne ""} {
+    read_spef -corner slow $parasitics
+    read_spef -corner fast $parasitics
+  }
+  read_constraints $::env(FUNC_SDC)
 
   set_dont_use $::env(DONT_USE_CELLS)
 }

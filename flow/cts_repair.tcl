@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-load_stage 4_2_clock_taps.odb corners
+load_stage 4_2_clock_taps.odb corners placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

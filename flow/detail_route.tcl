@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 5_1_global_route.odb corners
+load_stage 5_1_global_route.odb corners placement
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 5_2_route.odb corners
+load_stage 5_2_route.odb corners $::env(RESULTS_DIR)/5_3_eco_before.spef
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb corners
+load_stage 5_3_eco.odb corners $::env(RESULTS_DIR)/5_3_eco_after.spef
 set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)

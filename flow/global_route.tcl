@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
-load_stage 4_3_cts_repair.odb corners
+load_stage 4_3_cts_repair.odb corners placement
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
