@@ -380,3 +380,92 @@ specification. The findings follow.
      - Section 14.1 lists the clock pin slew and port register limits
        with sign-off's clocks check.
      - sign-off clocks check
+
+5. Review of the short clock tree plan
+======================================
+
+Section 12.3 changed again after trial Q: budgets derived from OCV (about
+300 ps of insertion at SS, a common trunk of at least 70 ps), a tree with a
+pin buffer, one trunk, ICGx4 unit gates and an always-enabled port branch
+head at the centre, ICGx2 group gates, the SRAM tap chosen at SS only, and
+useful-skew candidates within 20 ps of missing setup. It was reviewed
+before any run of the new structure, with only the requirements and the
+changed specification. The findings and their dispositions follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-30
+     - The solver input arithmetic dropped the 5% late derate on the data
+       path (306 ps, 291 ps with it), and section 14.4's table left out
+       the clock's OCV and skew, so a 315 ps path fits 14.4 and misses by
+       25 ps. The review took the reference register to be outside the
+       block, which it is not (a register of the block, named by
+       ``-reference_pin``).
+     - High
+     - Section 12.3 gives 291 ps before the derate; 14.4 states that its
+       table leaves out the 23 ps of clock OCV and 25 ps of skew.
+     - sign-off setup at SS on the solver and block-complete ports
+   * - DR-31
+     - With 300 ps of insertion, the reset synchronizer's tap 150 ps ahead
+       of the mean and twenty 45 ps levels of logic after it, a release
+       path would miss setup by 62 ps; the tap was named on a delay chain
+       that the new port branch no longer has.
+     - High
+     - The tap moves to the port branch, measured at SS as before. The
+       twenty levels are route-3's count; the release paths are timed in
+       every stage and by sign-off, and each trial of the new tree
+       reports their worst slack.
+     - sign-off setup from ``u_clocks.u_sync_core``; reset simulation
+   * - DR-32
+     - With the SRAM lead held at SS only, a 60 ps lead is about 30 ps at
+       FF, and hold at a macro input reads -3 ps before OCV.
+     - Medium
+     - As the plan now holds, sign-off's hold at the macro pins decides at
+       FF, and the tree repair adds hold buffers there; section 14.4 no
+       longer says that none are needed. ``make sram-lead`` reports the FF
+       lead.
+     - sign-off hold at FF, ``make sram-lead``
+   * - DR-33
+     - The within-unit skew of 20 ps left -2 ps of hold at FF on the plan's
+       own figures, and the leaf balance trims at SS only.
+     - Medium
+     - The budget is 15 ps at FF. The leaf balance stays at SS, and each
+       trial reports the skew at FF (listed as open).
+     - tree report at FF, hold buffer count
+   * - DR-34
+     - The 20 ps useful-skew margin is below the 36.6 ps gap between the
+       placement estimate and sign-off on the solver field path.
+     - Medium
+     - 26 ps of that gap was the flow's reference register, chosen before
+       any parasitics were read; the stages now read parasitics first,
+       which put it at the mean. The margin stands until a run shows the
+       remaining gap.
+     - estimate against sign-off slack in each run record
+   * - DR-35
+     - The port branch head matches the root level only; with no group
+       gates and fewer leaves, the tree builder adds delay buffers back
+       on that branch.
+     - Low
+     - None in the plan; each trial counts the port branch's delay
+       buffers and their power.
+     - tree report, power windows
+   * - DR-36
+     - With an always-enabled gate at the port branch's head, a structural
+       count of flops behind gates reads 100%.
+     - Low
+     - Gates whose enable is constant do not count (section 12.3 table).
+     - ``make design-metrics``
+
+Cases worked that did not fail: the always-enabled head in the functional,
+shift and capture modes; port register skew with a shared trunk; the OCV
+figure at FF; hold into a late-clocked input register at FF (the scan hop
+loses about 7 ps, which the shift hold pass covers); the power of the port
+branch (about 2.2% of the flops); a register pair across units, one behind
+a group gate. Root-level slew could not be judged from the documents.

@@ -750,6 +750,63 @@ core sees the request low.
 12.3 Clock tree
 ---------------
 
+Every picosecond of clock path that a launching and a capturing register
+do not share is derated 5% late on one side and 5% early on the other, so
+a pair whose clocks part at ``clk`` loses a tenth of the insertion delay.
+The budgets below follow from the port budgets of section 14.4 and from
+hold at FF.
+
+=====================================  ==================================  ===========================
+Figure                                 Derivation                          Budget
+=====================================  ==================================  ===========================
+Insertion delay, ``clk`` to any        route-6 had 539 ps at SS (mean),    300 ps at SS, about 180
+register                               308 ps at FF                        ps at FF
+Common trunk, ``clk`` to the root      pin buffer, one wire to the         at least 70 ps at SS
+gates at the centre                    centre, one buffer
+Unshared path of two registers         300 - 70                            230 ps at SS, 140 ps at FF
+OCV cost of a register pair            0.1 x 230 at SS, 0.1 x 140 at FF    23 ps at SS, 14 ps at FF
+Port register skew from the mean       sign-off limit 45.45 ps (5% of      25 ps, the rest for the
+                                       the period)                         estimate's error
+Register skew within a unit            hold at FF: 30 ps clock-to-output   15 ps at FF
+                                       with early derate, 8 ps
+                                       uncertainty, 14 ps OCV
+=====================================  ==================================  ===========================
+
+The solver input leaves 409 ps between the reference register's clock and
+the capture register's (section 14.4). The reference is a register of the
+block, so its clock shares the trunk with the capture register's. Less
+55 ps of setup and uncertainty, 23 ps of OCV and 25 ps of skew, 306 ps
+remain, or 291 ps before the 5% late derate, for the input buffer, the
+enable tree and the field multiplexer. On trial Q's tree, with
+nothing shared below the ``clk`` pin, that path lost about 45 ps to OCV
+and its capture register sat 32 ps before the reference. At FF a register to
+register path of one short wire arrives about 40 ps after its launching
+clock. With 14 ps of OCV and 8 ps of uncertainty it meets the flop's hold
+when the two clocks are within about 15 ps at FF. The leaf balance trims
+at SS only, so the skew at FF is measured in each trial. Route-6's tree cost such pairs about 30 ps at FF, and its
+final layout held 8,803 hold buffers.
+
+The tree is built to these budgets as follows.
+
+============================  ===============================================================
+Level                         Structure
+============================  ===============================================================
+Trunk                         a ``BUFx12f`` at the ``clk`` pin, one M6 and M7 run to the centre,
+                              one buffer there driving the root level
+Root level                    the five unit gates (``ICGx4``, LVT) in a row at the centre, and
+                              beside them the port branch's head, a gate of the same type that
+                              is always enabled; the flops behind it do not count as gated
+Unit and port branches        one tree each, from the tree builder
+Group gates                   synthesis's gates, ``ICGx2`` (LVT)
+Leaves                        clusters of about 20 registers
+============================  ===============================================================
+
+The port branch is matched to the unit branches by having the same cell
+depth, not by a chain of delay buffers. Route-6's port branch ran through a
+chain of ``BUFx12f`` delay buffers (about 270 ps), which draws power at
+every load, and its tree held 3,675 buffers and 222 gates for 12,241
+sinks.
+
 The five unit gates stand in a row at the core's centre and are the first
 level of the tree. The tree below them is built with the wire RC of M5,
 where its trunks run, and the tree builder balances the gated branches
@@ -773,17 +830,24 @@ mean. Four exceptions follow.
 Sinks                          Clock taken from                                Lead on the register mean
 =============================  ==============================================  ===========================
 SRAM clock pins                own buffer on a net of the unit's tree          60 to 100 ps at SS
-Core reset synchronizer,       own buffer on the ungated branch's delay        150 ps at SS
-second stage                   chain
-Input registers that miss      own buffer on their leaf net                    up to 25 ps behind it
-setup after the tree                                                           at SS and FF
+Core reset synchronizer,       own buffer on the ungated (port) branch         150 ps at SS
+second stage
+Input registers within 20 ps   own buffer on their leaf net                    up to 25 ps behind it
+of missing setup after the                                                     at SS and FF
+tree
 Everything else                the tree                                        none
 =============================  ==============================================  ===========================
 
 Each SRAM leads the registers that drive its inputs, which gives its inputs
 hold margin and its read path time. The tap is chosen by measuring every
-candidate at both corners. The lead is made of cell delay, so at FF it is
-about half of the SS figure.
+candidate at SS. The lead is made of cell delay, so at FF it is about half
+of the SS figure; there it is reported, and sign-off's setup and hold at
+the macro pins decide.
+
+An input register is a candidate for the later clock when it is within
+20 ps of missing setup on the placement estimate, because that estimate
+read route-6's solver field path at +15.5 ps against -21.1 ps at
+sign-off.
 
 An input register is clocked later only where the paths that it starts
 have 1.2 times the 25 ps. The port registers may sit 45.45 ps from the
@@ -962,12 +1026,15 @@ The SRAM read data arrives at most 240 - 60 = 180 ps after the register
 clock, because the SRAM clock runs early. Data for the SRAM inputs is
 launched by registers placed beside the pins and must arrive 100 ps earlier
 in the worst case, which the short wire absorbs. The same early clock covers
-hold at the SRAM inputs without hold buffers. The data arrives at least
+hold at the SRAM inputs at SS. At FF the lead is about half, so hold at
+the macro inputs may need buffers there, which the tree repair adds. The data arrives at least
 60 + 30 = 90 ps after the SRAM clock edge, against 55 ps of hold and 8 ps
 of uncertainty, a margin of 27 ps before any wire delay.
 
 The network budgets of 400 ps leave 509 ps inside the block, and the solver
-and block-complete budgets of 500 ps leave 409 ps. The port registers sit
+and block-complete budgets of 500 ps leave 409 ps. The table leaves out
+the clock's OCV and the port registers' skew from the mean, which section
+12.3 budgets at 23 and 25 ps. The port registers sit
 on the ungated leaf branch near their edge, so this time is spent on the
 port buffer and the wire to the register. The solver and block-complete
 outputs have the least margin, 266 ps after derating. The APB budget of
