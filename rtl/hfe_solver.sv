@@ -43,12 +43,10 @@ module hfe_solver (
   logic accept;
   logic drop;
   logic keep;
-  logic keep_read;
 
-  assign accept    = sol_req_valid & ready_q;
-  assign drop      = accept & sol_req_write & (phase == PHASE_FOLD);
-  assign keep      = accept & ~drop;
-  assign keep_read = accept & ~sol_req_write;
+  assign accept = sol_req_valid & ready_q;
+  assign drop   = accept & sol_req_write & (phase == PHASE_FOLD);
+  assign keep   = accept & ~drop;
 
   // ------------------------------------------------------------------
   // Head and skid registers
@@ -64,25 +62,19 @@ module hfe_solver (
   logic [255:0] skid_data_q;
   logic         head_free;
   logic         head_load;
-  logic         skid_load;
-  logic         skid_valid_next;
   logic         head_fill;
   logic         skid_fill;
 
-  assign head_free       = ~head_valid_q | sreq_ready;
-  assign head_load       = head_free & (skid_valid_q | keep);
-  assign skid_load       = keep & ~head_free;
-  assign skid_valid_next = skid_valid_q ? ~head_free : skid_load;
-  assign head_fill       = head_free & (skid_valid_q | sol_req_valid);
-  assign skid_fill       = ~skid_valid_q & sol_req_valid;
+  assign head_free = ~head_valid_q | sreq_ready;
+  assign head_load = head_free & (skid_valid_q | keep);
+  assign head_fill = head_free & (skid_valid_q | sol_req_valid);
+  assign skid_fill = ~skid_valid_q & sol_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       head_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else begin
       head_valid_q <= (head_valid_q & ~head_free) | head_load;
-      skid_valid_q <= skid_valid_next;
     end
   end
 
@@ -113,41 +105,130 @@ module hfe_solver (
   assign sreq_data  = head_data_q;
 
   // ------------------------------------------------------------------
-  // Read credits
+  // Read credits and port ready
   // ------------------------------------------------------------------
 
   // A read is owed from acceptance until its response leaves the port.
   // At most RSP_DEPTH reads are owed, so a response, which cannot be
   // stalled, always finds a free entry.
+  //
+  // sol_req_valid, sol_req_write and sol_rsp_ready come late in the
+  // cycle. The next values of ready_q, owed_q and skid_valid_q are worked
+  // out from registers alone for each case of these ports (nothing
+  // offered, a write offered or a read offered, each with sol_rsp_ready
+  // low and high), and the ports then select among them in kit cells.
+  // Written as logic, the selection was rebuilt by synthesis into up to
+  // nine levels behind sol_req_valid.
   logic [2:0] owed_q;
-  logic [2:0] owed_next;
-  logic       rsp_pop;
-  logic       credit_none;
-  logic       credit_read;
-  logic       credit_pop;
-  logic       credit_next;
+  logic       rsp_valid_q;
+  logic       write_kept;
+  logic       ready_open;
+  logic       next_skid_idle;
+  logic       next_skid_write;
+  logic       next_skid_read;
+  logic [2:0] next_owed_idle  [2];
+  logic [2:0] next_owed_read  [2];
+  logic [1:0] next_ready_idle;
+  logic [1:0] next_ready_write;
+  logic [1:0] next_ready_read;
 
-  assign owed_next = owed_q + {2'b00, keep_read} - {2'b00, rsp_pop};
+  // Values for each case, the second index being sol_rsp_ready. They are
+  // cleared while rst_core_n is low: the reset cannot follow the kit
+  // cells without a further level.
+  assign write_kept = ready_q & (phase != PHASE_FOLD);
+  assign ready_open = rst_core_n & (phase != PHASE_UNFOLD) & ~unfold_busy;
 
-  // The credit test owed_next < RSP_DEPTH, worked out from owed_q alone
-  // for each value of keep_read and rsp_pop, which come late from the
-  // ports (sol_req_valid, sol_req_write and sol_rsp_ready), and then
-  // selected by them. A read taken and a response popped in one cycle
-  // leave the count as it was.
-  assign credit_none = owed_q < 3'(RSP_DEPTH);
-  assign credit_read = 3'(owed_q + 3'd1) < 3'(RSP_DEPTH);
-  assign credit_pop  = 3'(owed_q - 3'd1) < 3'(RSP_DEPTH);
-  assign credit_next = keep_read ? (rsp_pop ? credit_none : credit_read)
-                                 : (rsp_pop ? credit_pop  : credit_none);
+  assign next_skid_idle  = rst_core_n & ~head_free & skid_valid_q;
+  assign next_skid_write = rst_core_n & ~head_free & (skid_valid_q | write_kept);
+  assign next_skid_read  = rst_core_n & ~head_free & (skid_valid_q | ready_q);
+
+  assign next_owed_idle[0] = owed_q & {3{rst_core_n}};
+  assign next_owed_idle[1] = (owed_q - {2'b00, rsp_valid_q}) & {3{rst_core_n}};
+  assign next_owed_read[0] = (owed_q + {2'b00, ready_q}) & {3{rst_core_n}};
+  assign next_owed_read[1] = (owed_q + {2'b00, ready_q} - {2'b00, rsp_valid_q}) & {3{rst_core_n}};
+
+  assign next_ready_idle[0]  = ready_open & ~next_skid_idle  & (next_owed_idle[0] < 3'(RSP_DEPTH));
+  assign next_ready_idle[1]  = ready_open & ~next_skid_idle  & (next_owed_idle[1] < 3'(RSP_DEPTH));
+  assign next_ready_write[0] = ready_open & ~next_skid_write & (next_owed_idle[0] < 3'(RSP_DEPTH));
+  assign next_ready_write[1] = ready_open & ~next_skid_write & (next_owed_idle[1] < 3'(RSP_DEPTH));
+  assign next_ready_read[0]  = ready_open & ~next_skid_read  & (next_owed_read[0] < 3'(RSP_DEPTH));
+  assign next_ready_read[1]  = ready_open & ~next_skid_read  & (next_owed_read[1] < 3'(RSP_DEPTH));
+
+  // Selection by the ports
+  logic       valid_n;
+  logic       write_n;
+  logic       rsp_ready_n;
+  logic       ready_if_idle;
+  logic       ready_if_write;
+  logic       ready_if_read;
+  logic       ready_d;
+  logic [2:0] owed_if_idle;
+  logic [2:0] owed_if_read;
+  logic [2:0] owed_d;
+  logic       skid_valid_d;
+
+  INVx2_ASAP7_75t_SL u_valid_n     (.A(sol_req_valid), .Y(valid_n));
+  INVx2_ASAP7_75t_SL u_write_n     (.A(sol_req_write), .Y(write_n));
+  INVx2_ASAP7_75t_SL u_rsp_ready_n (.A(sol_rsp_ready), .Y(rsp_ready_n));
+
+  AO22x2_ASAP7_75t_SL u_ready_idle (
+    .A1 (sol_rsp_ready), .A2 (next_ready_idle[1]),
+    .B1 (rsp_ready_n),   .B2 (next_ready_idle[0]),
+    .Y  (ready_if_idle)
+  );
+
+  AO22x2_ASAP7_75t_SL u_ready_write (
+    .A1 (sol_rsp_ready), .A2 (next_ready_write[1]),
+    .B1 (rsp_ready_n),   .B2 (next_ready_write[0]),
+    .Y  (ready_if_write)
+  );
+
+  AO22x2_ASAP7_75t_SL u_ready_read (
+    .A1 (sol_rsp_ready), .A2 (next_ready_read[1]),
+    .B1 (rsp_ready_n),   .B2 (next_ready_read[0]),
+    .Y  (ready_if_read)
+  );
+
+  AO332x2_ASAP7_75t_SL u_ready_next (
+    .A1 (sol_req_valid), .A2 (sol_req_write), .A3 (ready_if_write),
+    .B1 (sol_req_valid), .B2 (write_n),       .B3 (ready_if_read),
+    .C1 (valid_n),       .C2 (ready_if_idle),
+    .Y  (ready_d)
+  );
+
+  // A write offered leaves the count as when nothing is offered
+  for (genvar i = 0; i < 3; i++) begin : g_owed
+    AO22x2_ASAP7_75t_SL u_idle (
+      .A1 (sol_rsp_ready), .A2 (next_owed_idle[1][i]),
+      .B1 (rsp_ready_n),   .B2 (next_owed_idle[0][i]),
+      .Y  (owed_if_idle[i])
+    );
+
+    AO22x2_ASAP7_75t_SL u_read (
+      .A1 (sol_rsp_ready), .A2 (next_owed_read[1][i]),
+      .B1 (rsp_ready_n),   .B2 (next_owed_read[0][i]),
+      .Y  (owed_if_read[i])
+    );
+
+    AO322x2_ASAP7_75t_SL u_next (
+      .A1 (sol_req_valid), .A2 (write_n), .A3 (owed_if_read[i]),
+      .B1 (valid_n),       .B2 (owed_if_idle[i]),
+      .C1 (sol_req_write), .C2 (owed_if_idle[i]),
+      .Y  (owed_d[i])
+    );
+  end
+
+  AO332x2_ASAP7_75t_SL u_skid_next (
+    .A1 (sol_req_valid), .A2 (sol_req_write), .A3 (next_skid_write),
+    .B1 (sol_req_valid), .B2 (write_n),       .B3 (next_skid_read),
+    .C1 (valid_n),       .C2 (next_skid_idle),
+    .Y  (skid_valid_d)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      owed_q  <= '0;
-      ready_q <= 1'b0;
-    end else begin
-      owed_q  <= owed_next;
-      ready_q <= ~skid_valid_next & credit_next & (phase != PHASE_UNFOLD) & ~unfold_busy;
-    end
+    ready_q      <= ready_d;
+    owed_q       <= owed_d;
+    skid_valid_q <= skid_valid_d;
   end
 
   // ready_q sees the phase one cycle late, so one request can still be
@@ -189,7 +270,7 @@ module hfe_solver (
   logic [PTR_W-1:0] rsp_rd_q;
   logic [2:0]       rsp_count_q;
   logic [2:0]       rsp_count_next;
-  logic             rsp_valid_q;
+  logic             rsp_pop;
   logic [255:0]     rsp_data_q [RSP_DEPTH];
 
   assign rsp_pop        = rsp_valid_q & sol_rsp_ready;
