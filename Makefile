@@ -49,6 +49,13 @@ survivors:
 	bash formal/run_bank_given.sh --bad build/bank_given_bad
 	bash formal/run_bank_given.sh build/bank_given
 
+# The solver's port selection against the module before it, after a
+# spoiled copy fails
+.PHONY: solver-equiv
+solver-equiv:
+	bash formal/run_solver_equiv.sh --bad build/solver_equiv_bad
+	bash formal/run_solver_equiv.sh build/solver_equiv
+
 # ---------------------------------------------------------------------
 # Physical design
 # ---------------------------------------------------------------------
@@ -249,8 +256,8 @@ design-metrics: $(RESULTS)/6_final.odb
 	python3 scripts/design_metrics.py --bad --db $<
 	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
 
-# The test command of CI: bench and mutants, the gate bench and the
-# survivor proof, the flow through placement, the early sign-off and the
+# The test command of CI: bench and mutants, the gate bench, the
+# survivor and solver proofs, the flow through placement, the early sign-off and the
 # floorplan rules
 .PHONY: test
-test: bench gate-check survivors place early check-floorplan
+test: bench gate-check survivors solver-equiv place early check-floorplan

@@ -110,3 +110,21 @@ and the bench, coverage and mutants pass with the same survivors. Run
 route-5 laid it out as far as global routing, where the path was no
 shorter: synthesis rebuilt the comparison (``route-5.rst``). The change
 stays, equivalent and without effect, until a structural fix replaces it.
+
+The fifth change, commit cb257c4, is that structural fix. Route-6's
+sign-off and the global routes of the flow after it still put the path
+from ``sol_req_valid`` into ``ready_q`` among the worst (-29.6 ps at
+global routing on the placement of commit f81bc3f, in the flow's order
+of reading, and -8.9 ps in trial T2). The next values of ``ready_q``,
+``owed_q`` and ``skid_valid_q`` are now worked out from registers alone
+for each case of the late ports, and kit cells (``AO22x2``, ``AO332x2``,
+``AO322x2``) make the final selection, as ``hfe_clock_gate`` does with its
+ICG, so that synthesis keeps the structure: ``sol_req_valid`` reaches
+those D pins through two cells, not up to nine, and arrives 205 ps
+earlier in the synthesized netlist at SS with ideal clocks. A Yosys
+equivalence proof against the module before it passes for every signal
+pair from any common state, and fails on a spoiled copy
+(``make solver-equiv``); the bench passes with coverage of 761 of 761
+lines and 448 of 448 branches, and the mutants with the same figures and
+survivors. No layout has been run with it yet. It replaces the credit
+rewrite of 3df7eee, whose logic it contains.
