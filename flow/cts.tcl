@@ -33,6 +33,21 @@ set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 if {[llength $root_gates] != 5} {
   error "Expected five root clock gates, found [llength $root_gates]"
 }
+# Clock gates in the flops' flavour and sized for their trees. As
+# synthesized (ICGx1 in RVT) the root gates put out 95 ps of slew into
+# their subtrees at SS, and each took 62 ps; on route-6's placement the
+# sizes below took the register mean from 517 to 453 ps.
+set root_gate_master  [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+set group_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_$vt]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {$inst in $root_gates} {
+    $inst swapMaster $root_gate_master
+  } else {
+    $inst swapMaster $group_gate_master
+  }
+}
+
 set x [expr {$centre_x - 2 * $gate_pitch}]
 foreach gate $root_gates {
   $gate setLocation $x $centre_y
