@@ -247,6 +247,12 @@ scan-sim: $(RESULTS)/6_final.odb
 reset-sim: $(RESULTS)/6_final.odb
 	python3 scripts/reset_sim.py --selftest
 
+# Hold buffers of the final layout by path class and mode (a report)
+.PHONY: hold-report
+hold-report: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_report.tcl RUN_LOG_NAME_STEM=7_hold_report \
+	    HOLD_DB=$(abspath $(RESULTS))/6_final.odb HOLD_POWER=$(abspath build/signoff/hfe/power/instances.tsv)
+
 # SRAM clock lead at SS on the extracted layout; a spoiled copy fails first
 sram-lead: $(RESULTS)/6_final.odb
 	python3 scripts/sram_lead.py --bad --db $<
