@@ -81,29 +81,6 @@ if {[dict size $clock_cells] == 0} {
   error "No cell found on the clock network"
 }
 
-# The next flavour of a cell, faster (R to L to SL) or slower (SL to L
-# to R), or NULL where there is none
-proc next_flavour {inst direction} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
-    return "NULL"
-  }
-  set steps [dict get {faster {R L L SL} slower {SL L L R}} $direction]
-  if {![dict exists $steps $flavour]} {
-    return "NULL"
-  }
-  return [[ord::get_db] findMaster $stem[dict get $steps $flavour]]
-}
-
-proc swap_faster {inst} {
-  set master [next_flavour $inst faster]
-  if {$master eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $master
-  return 1
-}
-
 # Setup: the cells of each missing path, one flavour faster a pass
 set swapped 0
 for {set pass 0} {$pass < 6 && [worst max] < 0.0} {incr pass} {

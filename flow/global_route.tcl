@@ -10,6 +10,14 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
 
+# The port fan-out trees are released from here on. Their groups are
+# placed, and the timing repair below crashed on one of their dont_touch
+# nets (ODB-0372 in a split-load move) in a trial of commit d4423a2.
+set tree_nets [get_nets -quiet port_tree_net*]
+if {[llength $tree_nets]} {
+  unset_dont_touch $tree_nets
+}
+
 # ---------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------

@@ -77,8 +77,9 @@ foreach net [lsort -unique $tree_nets] {
     }
   }
 }
-# The trees' own nets are kept from later rebuffering. Route-6's timing
-# repair had joined the groups of placement into a BUFx24 net of 116 loads.
+# The trees' own nets are kept from rebuffering until global routing
+# releases them. Route-6's timing repair had joined the groups of
+# placement into a BUFx24 net of 116 loads.
 if {$tree_buffers} {
   set_dont_touch [get_nets port_tree_net*]
 }
