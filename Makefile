@@ -104,6 +104,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
 define stage
 $(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb $(call stamp,flow/$(3).tcl flow/common.tcl flow/config.mk $(4))
 	$$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(3).tcl RUN_LOG_NAME_STEM=$(1)
+	$$(RUN_AFTER)
 endef
 
 CONSTRAINTS := constraints/hfe_func.sdc constraints/hfe_common.sdc
@@ -128,7 +129,10 @@ $(RESULTS)/5_3_eco_before.spef: $(RESULTS)/5_2_route.odb $(call stamp,flow/eco_e
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_before.spef
-$(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl))
+$(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl flow/final_swap.tcl))
+
+# The final stage's threshold swaps run in a session of their own
+$(RESULTS)/6_final.odb: private RUN_AFTER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_swap.tcl RUN_LOG_NAME_STEM=6_final_swap
 
 # GDS: the flow's merge of the final DEF with the cells' GDS. The fakeram
 # macros have an abstract only, so their cells stay empty.

@@ -38,6 +38,9 @@ cts-2         3df7eee     clock tree       n/a       n/a       n/a       not rou
 trial T2      3df7eee     global routing   -14.3     -69       -0.9      0           n/a      26,969
 trial T3      3df7eee     global routing   -19.2     -25       -1.3      0           n/a      27,056
 corr-1        3df7eee     analysis         -21.1     n/a       n/a       n/a         n/a      n/a
+trial T4      cb257c4     global routing   -13.5     -397      -8.7      0           n/a      27,107
+hold-1        3df7eee     analysis         n/a       n/a       +5.9      n/a         n/a      n/a
+route-7       3df7eee     GDS, sign-off    -6.6      -23       +4.3      0           0        27,171
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -48,8 +51,8 @@ of the functional mode at either corner as the flow reports it.
 The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``place-2.rst``, ``cts-1.rst``, ``full-1.rst``, ``route-1.rst``,
 ``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``,
-``route-6.rst``, ``trial-q.rst``, ``cts-2.rst`` (with trials T2 and T3)
-and ``corr-1.rst``. Runs ir-1 and eco-1 worked on route-1's
+``route-6.rst``, ``trial-q.rst``, ``cts-2.rst`` (with trials T2 to T4),
+``corr-1.rst``, ``hold-1.rst`` and ``route-7.rst``. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those

@@ -107,3 +107,19 @@ ended at WNS -19.2 ps (``sol_req_valid`` into ``ready_q``), TNS -25.0 ps,
 hold -1.3 ps, with 8,836 hold buffers and a register mean of 475.0 ps.
 The hold buffers and the worst path count against it, and the setting was
 not kept.
+
+Trial T4 was the whole flow of commit d4423a2 (the solver's port
+selection of cb257c4, gate sizing, constraints after parasitics) from
+synthesis to global routing in a new clone. Its global routing first
+stopped in the timing repair with ODB-0372, a split-load move
+disconnecting a pin of a port tree's dont_touch net; with the trees
+released at global routing (commit a4a6439) it reached WNS -13.5 ps,
+TNS -396.7 ps and hold -8.7 ps (the reset synchronizer into
+``u_grid.ram_ce[3]``), with 684 leaf balance buffers, 8,899 hold buffers
+and a register mean of 520.5 ps at SS on the global routes. On this
+placement the tree came out 52 ps longer than T2's, and the worst paths
+are port paths from ``net_out_ready``, ``sol_req_write`` and
+``sol_req_valid`` (-13.5 to -9.5 ps). The gain of T2 therefore does not
+hold from one placement to the next; the tree builder's own balance
+decides the insertion, which is why section 12.3 of the specification
+plans a trunk and root level built by the flow.
