@@ -41,6 +41,7 @@ corr-1        3df7eee     analysis         -21.1     n/a       n/a       n/a    
 trial T4      cb257c4     global routing   -13.5     -397      -8.7      0           n/a      27,107
 hold-1        3df7eee     analysis         n/a       n/a       +5.9      n/a         n/a      n/a
 route-7       3df7eee     GDS, sign-off    -6.6      -23       +4.3      0           0        27,171
+route-7b      3df7eee     GDS, sign-off    -4.7      -5        +4.3      0           0        27,171
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from

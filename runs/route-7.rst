@@ -100,3 +100,60 @@ The SRAM lead check is not in commit f81bc3f's ``make signoff``; it ran
 afterwards on route-7's final database and sign-off parasitics with the
 script of commit 7a2f0b4. Route-7's layout held 9,092 hold buffers, 940
 leaf balance buffers and 142 delay buffers of the tree builder.
+
+4. Route-7b: the final stage's swaps
+====================================
+
+Route-7b took route-7's ECO database (``5_3_eco.odb`` and its SPEF,
+copied) through the final stage of commit cecdfdc (``final.tcl``, then
+``final_swap.tcl``), the GDS, a whole sign-off (``signoff run
+signoff/hfe.toml -j 8 --record``) and the own checks, in route-7's
+checkout with the pending file brought up to date. The RTL and every
+stage before the final one are route-7's.
+
+The final stage, which now reads the ECO's SPEF before the constraints,
+read -7.95 ps at SS and TNS -29.58 ps; sign-off had read -6.6 ps on the
+same wires. The swap session swapped 30 cells one flavour faster and
+kept each only where hold, worst slack and total negative slack did not
+get worse. Sign-off then read:
+
+.. code-block:: text
+
+   FAIL  slack  41 of 42 items passed
+     fail setup/func/SS: -0.004677 ns (at least 0), sol_req_valid to
+     u_solver.sol_req_ready$_SDFF_PN0_/D; 1 of 26831 endpoints miss
+   SIGNOFF FAIL hfe (not signed off): 26 passed; failed: slack
+
+The five accumulator endpoints pass; the solver's ready register is left,
+whose path cells were already of the fastest flavour. Its structural fix
+(cb257c4) is in the RTL since and has not been laid out. Every other
+check of the command passes, LVS and DRC included. The flow's final
+timing reads that path 3.3 ps worse than sign-off, because one reference
+register serves both corners in the flow (``corr-1.rst``).
+
+A first attempt ran the swaps inside ``final.tcl`` after extraction and
+saved the database there. Extraction drops the router's patches from the
+wires in memory, so that database's DEF shrank from 81.9 to 45.5 MB and
+sign-off's LVS found 9 wires missing from the GDS; the swaps therefore
+run in a session of their own on the saved database.
+
+======================  ==================  ==================
+Figure                  Route-7             Route-7b
+======================  ==================  ==================
+Setup at SS             -6.6 ps, 6 ends     -4.7 ps, 1 end
+Hold at FF              +4.3 ps             +4.3 ps
+Clock slew at TT        50.6 ps             50.6 ps
+Port register skew      19.3 ps             19.3 ps
+IR, VDD / VSS           2.199 / 2.357%      2.199 / 2.357%
+Power, workload         90.20 mW            90.20 mW
+Sign-off                FAIL, 25 passed     FAIL, 26 passed
+======================  ==================  ==================
+
+Route-7b's own checks, run in route-7's checkout (``make power-ratios
+design-metrics scan-sim reset-sim check-floorplan``) and with the SRAM
+lead script of commit 7a2f0b4, gave the same figures as route-7's to the
+second decimal: idle ratio 12.8%, quarter-rate ratio 42.0% (fails),
+flops behind gates 94.77%, SLVT 3.47% of 64,925, utilization 54.03%,
+scan shift through all 9 chains, reset simulation pass, floorplan rules
+pass, SRAM lead 72.7 to 91.2 ps at SS (25.8 to 41.3 ps at FF). Each
+script first failed on its own planted fault.

@@ -9,9 +9,9 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Placement of the final database of run route-6](runs/hfe_final.png)
+![Final database of run route-7b](runs/hfe_final.png)
 
-The picture shows the final database of run route-6: the SRAM column of the packet buffer and
+The picture shows the final database of run route-7b: the SRAM column of the packet buffer and
 the staging memories on the west edge, the eight grid banks in two rows of
 facing pairs, the accumulator (red) in the channels between them and the
 solver port (cyan) on the east edge.
@@ -19,69 +19,78 @@ solver port (cyan) on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
-`TRACKER_ENTRIES` = 128 (the planned size); four later changes carry their
+`TRACKER_ENTRIES` = 128 (the planned size); five later changes carry their
 reasons from reports (d881d66, the response ring of 989e1f7, the power
-changes of ad6746a and the read-credit path of 3df7eee). Run route-6
-(`runs/route-6.rst`, commit 0a844d1) is one `make signoff` from an empty
-build folder: every stage, the whole sign-off and the project's own
-checks in one go, in 4 hours 10 minutes. Its sign-off ends SIGNOFF FAIL
-with 24 checks passing. Hold, slew, port register skew, IR drop,
-routing, DRC and LVS pass. Setup misses by 21.1 ps at SS on the solver's
-request port (into the skid fields' load multiplexers) and by 24.5 ps on
-the `sol_req_ready` output, and clock slew at TT by 4.8 ps on two leaf
-nets; of the own checks, the quarter-rate power ratio reads 41.7%
-against 40% and the SRAM clock lead misses at FF. Every miss stands in
-`signoff/pending`.
+changes of ad6746a, the read-credit rewrite of 3df7eee, and the solver
+port selection of cb257c4, which replaces it). The run table is
+`runs/README.rst`.
 
-The flow after route-6 (`runs/route-6.rst`, section 8) estimates clock
-wires with M6 RC after the tree, clocks input registers that miss setup
-up to 25 ps later, times scan shift on the flops' scan enables, repairs
-slew with a 20% margin and buffers the loads near the slew limit in the
-ECO, and gives a clock slew buffer from 45 ps at SS. Run again from the
-tree to global routing, it reached -28.5 ps and TNS -355.4 ps (trial Q;
--19.4 and -100.6 ps without the 45 ps bound, trial P) where route-6 had
--38.5 and -775.5 ps; no run has yet taken it through routing and
-sign-off.
+Run route-7 (`runs/route-7.rst`) is one `make signoff` at commit f81bc3f
+(RTL 3df7eee) from an empty build folder, in 3 hours 20 minutes. Its
+sign-off ends SIGNOFF FAIL with 25 checks passing: setup misses by 6.6 ps
+at SS on six endpoints, and the pending rows of two items that now pass
+(output setup, clock slew) had gone stale. Route-7b is route-7's ECO
+database taken through the final stage of commit cecdfdc, whose
+threshold swaps take the last setup misses (30 swaps), then the GDS and
+a whole sign-off: one endpoint misses setup, by 4.7 ps
+(`sol_req_valid` into `u_solver.sol_req_ready`), and every other check
+of the command passes. That path's structural fix (cb257c4) and the flow
+changes after f81bc3f (constraints read after the parasitics, gate
+sizing in the tree, port trees released at global routing, the final
+swap stage) have reached global routing in trials only
+(`runs/cts-2.rst`); no `make signoff` has run at the present commit.
+
+Of the own checks, the quarter-rate power ratio fails (42.0% against
+40%); the idle ratio, the SRAM clock lead at SS, gating, SLVT share,
+utilization, scan, reset and floorplan checks pass. The clock tree is
+still the tree builder's (register mean about 470 to 520 ps at SS); the
+short tree planned in section 12.3 of the specification, reviewed in
+`doc/design_review.rst` section 5, is not built yet. Every miss stands
+in `signoff/pending`.
 
 ## Targets and results
 
 The measured figures are listed below with the run that gave them (see
 `runs/README.rst`). The design is flat, so the sign-off command's own
-timing is the flat timing. All figures are from run route-6 unless the
-run column says otherwise.
+timing is the flat timing. Route-7b is route-7's layout after the final
+stage's threshold swaps; it differs from route-7 only in 30 cell
+flavours.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -21.1 ps, 31 endpoints (sol_req_valid into the solver's skid fields); TT +61.2 ps, FF +99.4 ps | route-6 |
-| Output setup at SS | no violation | -24.5 ps, 26 of 569 endpoints (u_solver.sol_req_ready to its port); TT +77.0 ps | route-6 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | +20.3 ps SS, +13.2 ps TT, +5.9 ps FF | route-6 |
-| Setup in scan shift | no violation | +4.52 ns at SS | route-6 |
-| Slew | 320 ps | no pin over; worst 301.1 ps at SS, 318.7 ps at FF | route-6 |
-| Capacitance | Liberty limits | no pin over | route-6 |
-| Clock slew at TT | 60 ps | 64.8 ps, 15 of 12,229 pins over (two leaf nets of accumulator bank 7) | route-6 |
-| Port registers from the register mean | 45.45 ps | 21.8 ps at SS, 27.5 ps at TT, 30.3 ps at FF; none of 2,131 over | route-6 |
-| Static IR drop at workload power | <= 2.4% | VDD 2.279%, VSS 2.251% (estimate) | route-6 |
-| Idle standard-cell power | <= 15% of full load | 4.06 of 33.05 mW, 12.3% (estimate) | route-6 |
-| Quarter-rate standard-cell power | <= 40% of full load | 13.77 of 33.05 mW, 41.7% (estimate) | route-6 |
-| Full-load power, workload | reported | 90.6 mW, of which 57.55 mW macros (estimate) | route-6 |
-| DRC, LVS, router violations | clean | clean: 258 deck rules without a marker, no shape missing from the GDS, no short or open | route-6 |
-| Routing rules of sign-off | clean | 0 violations | route-6 |
-| Global routing overflow, M2 to M7 | 0 | 0 | route-6 |
-| Equivalence, RTL comparison, gate simulation | pass | pass | route-6 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-6 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-6 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-6 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-6 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | 100% of 769 lines, 100% of 458 branches | route-6 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors listed in `runs/route-4.rst` | route-6 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,710 synthesized cells; 46,832 without buffers and ties at sign-off; 64,712 instances without fill, tap and decap | route-6 |
-| Flops behind clock gates | >= 90% | 94.77% of 12,229 | route-6 |
-| SLVT share | <= 35% | 3.75% of 64,712 | route-6 |
-| Starting utilization | 54% | 54.03% (core 218.160 x 207.900 um) | route-6 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-6 |
-| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-6 final netlist |
-| No unknown control output after reset | passes | pass | route-6 final netlist |
-| SRAM clock lead | 60 to 100 ps at every corner | 65.3 to 104.1 ps at SS, 12.3 to 49.9 ps at FF | route-6 tree repair (placement estimate) |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | -4.7 ps, 1 endpoint (sol_req_valid into u_solver.sol_req_ready); TT +96.3 ps, FF +134.9 ps | route-7b |
+| Output setup at SS | no violation | pass | route-7b |
+| Hold at SS, TT and FF, both modes, extracted | no violation | +15.0 ps SS, +11.1 ps TT, +4.3 ps FF | route-7b |
+| Setup in scan shift | no violation | +4.50 ns at SS | route-7b |
+| Slew | 320 ps | no pin over; worst 272.1 ps at SS, 269.7 ps at FF | route-7b |
+| Capacitance | Liberty limits | no pin over | route-7b |
+| Clock slew at TT | 60 ps | 50.6 ps worst, none of 12,229 pins over | route-7b |
+| Port registers from the register mean | 45.45 ps | 19.1 ps at SS, 17.0 ps at TT, 19.3 ps at FF; none of 2,131 over | route-7b |
+| Static IR drop at workload power | <= 2.4% | VDD 2.199%, VSS 2.357% (estimate) | route-7b |
+| Idle standard-cell power | <= 15% of full load | 4.17 of 32.66 mW, 12.8% (estimate) | route-7b |
+| Quarter-rate standard-cell power | <= 40% of full load | 13.73 of 32.66 mW, 42.0% (estimate); fails | route-7b |
+| Full-load power, workload | reported | 90.20 mW, of which 57.54 mW macros (estimate) | route-7b |
+| DRC, LVS, router violations | clean | clean: 0 DRC violations, no shape missing from the GDS, no short or open | route-7b |
+| Routing rules of sign-off | clean | 0 violations | route-7b |
+| Global routing overflow, M2 to M7 | 0 | 0 | route-7 |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-7b |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-7b sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-7b sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-7b sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-7b sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100% of 769 lines, 100% of 458 branches (761 and 448 at the present RTL) | route-7b |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 16, 25, 26 and 95 answered in `formal/mutant_survivors.rst` | route-7b |
+| Standard cells | about 48,000 (ceiling 96,000) | 50,710 synthesized cells; 46,832 without buffers and ties at sign-off; 64,913 placed | route-7b |
+| Die area | <= 47,215 um2 | 47,214.7 um2 (die 222.480 x 212.220 um) | route-7b |
+| Flops behind clock gates | >= 90% | 94.77% of 12,229 | route-7b |
+| SLVT share | <= 35% | 3.47% of 64,925 | route-7b |
+| Starting utilization | 54% | 54.03% (fixed core 218.160 x 207.900 um) | route-7b |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-7b |
+| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-7b final netlist |
+| No unknown control output after reset | passes | pass | route-7b final netlist |
+| SRAM clock lead at SS | 60 to 100 ps | 72.7 to 91.2 ps at SS, pass; 25.8 to 41.3 ps at FF (reported) | route-7b |
+| Clock insertion, register mean at SS | about 300 ps (specification section 12.3) | 472.2 ps (sign-off's mean arrival) | route-7b |
+| Hold buffers | (reported) | 9,092 (route-6: 8,840, classes in `runs/hold-1.rst`) | route-7 |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
