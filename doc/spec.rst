@@ -946,7 +946,11 @@ area at a starting utilization of 54% with the macros counted:
 
     core area = (cell area + 17,460 um2) / 0.54
 
-The planned outline is about 215 um wide and 205 um high (44,075 um2). At
+The flow places the outline fixed at the RTL freeze, a core of 218.160 x
+207.900 um (45,355.5 um2) and a die of 222.480 x 212.220 um (47,214.7
+um2), and no longer derives it from synthesis; the starting utilization
+check still reads 54.03% (route-7). The planned outline was about 215 um
+wide and 205 um high (44,075 um2). At
 54% it holds 23,800 um2 of cells and macros, which leaves about 6,340 um2
 for standard cells, or 0.13 um2 per instance at 48,000 instances. The macros
 alone fill 40% of the core.
