@@ -117,7 +117,8 @@ go under `build/`.
 | `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow, one database a stage |
 | `make views` | hand-off views: GDS, abstract LEF, timing models at SS, TT and FF, netlist, SPEF at each corner, a stand-alone integration SDC and the three power reports; needs the sign-off run and the power runs |
 | `make views-check` | reads each view back with the tool that uses it, after failing on a spoiled copy |
-| `make gate-check`, `make survivors` | the root clock gate bench (each unit's gate closed while the unit is idle) and the PDR proof for mutant survivor 95, each after its planted fault |
+| `make hold-report` | the final layout's hold buffers by path class and mode (`flow/hold_report.tcl`), a report |
+| `make gate-check`, `make survivors`, `make solver-equiv` | the root clock gate bench (each unit's gate closed while the unit is idle), the PDR proof for mutant survivor 95 and the solver port selection's equivalence proof, each after its planted fault |
 | `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make sram-lead`, `make check-floorplan` | the project's own checks; the first five each first show a planted fault failing, the floorplan rules run on the good databases only |
 
 `.ci/run` installs what it needs and calls `make test`.
