@@ -79,6 +79,19 @@ proc scan_shift {on} {
   }
 }
 
+# Hold repair with the kit's delay cells as well as its buffers. The
+# platform bars every *xp* cell, the HBnxp67 delay cells among them. On
+# route-7 the repair strung 9,092 BUFx2 cells (about 17 ps each at FF),
+# which drew 2.12 mW at full load and 1.48 mW at quarter rate; an HB4xp67
+# gives twice that delay for half of a BUFx2's internal energy. They are
+# freed for the hold repair alone, so that no setup repair picks them.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
 }

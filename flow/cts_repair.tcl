@@ -135,12 +135,12 @@ utl::report "Useful skew: $kept of [llength $skew_buffers] input register groups
 # ---------------------------------------------------------------------
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_hold 15
 
 # The chains' hold is repaired in scan shift. Hold does not depend on
 # the period.
 scan_shift 1
-repair_timing -hold -hold_margin 15
+repair_hold 15
 scan_shift 0
 
 # Without buffer removal, which would take out the hold buffers just placed

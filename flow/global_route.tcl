@@ -62,7 +62,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # inserted buffer is routed again, and 2,901 endpoints had not moved after
 # 27 minutes. Short paths barely depend on the wire estimate.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15
+repair_hold 15
 
 # The repaired block is legalized and routed again from the start. The
 # router's incremental mode crashed in the placer's orientation update
