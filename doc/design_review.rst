@@ -469,3 +469,82 @@ figure at FF; hold into a late-clocked input register at FF (the scan hop
 loses about 7 ps, which the shift hold pass covers); the power of the port
 branch (about 2.2% of the flops); a register pair across units, one behind
 a group gate. Root-level slew could not be judged from the documents.
+
+6. Review of the solver capture gate
+====================================
+
+Section 12.1 changed to put the solver request fields behind one coarse
+clock gate of their own, open while ``sol_req_valid`` is high or the skid
+register is full, because in all three power windows the solver port is
+idle and the 534 fields and their leaf buffers were clocked at every edge
+(about 1 mW of route-7's 13.7 mW at quarter rate). The change was reviewed
+with only the requirements and the changed specification, which worked
+fifteen cases through it. The findings that asked for a change, and their
+dispositions, follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-37
+     - A single request whose valid falls after the accept issues from the
+       head with the gate closed. A head valid flag behind the gate would
+       never clear, and the request would issue in every cycle. The text
+       did not say where the flags and the ready register sit.
+     - High
+     - The valid flags, the ready register and the response queue stay on
+       the ungated branch; only the write flag, address and data of the
+       head and skid registers are behind the gate (section 12.1).
+     - ``make solver-equiv`` (the gate written as a load enable, every
+       pair proved against the ungated module)
+   * - DR-38
+     - The gate, unlike the unit gates, is not open during the core reset,
+       so a register behind it that needs the gated edge of section 12.2
+       would stay unreset.
+     - Medium
+     - The fields have no reset, and nothing behind the gate needs one
+       (section 12.1).
+     - Bench
+   * - DR-39
+     - Setup of the enable at SS is marginal: with a gate lead of 110 ps
+       and 40 ps of gate setup, about 60 ps remain after the input buffer,
+       the wire and the OR gate, and this port's placement estimate was
+       37 ps optimistic on route-6. A third buffer level below the gate, or
+       the gate at the centre, would fail.
+     - High
+     - The budget is stated in section 14.4. The OR gate and the clock
+       gate are placed by the timing-driven placer, and the figure is read
+       at global routing and at sign-off. Driving the OR gate from its own
+       buffer at the pin, ahead of the fill logic's fan-out tree, is the
+       next step if the margin is not there.
+     - Sign-off setup at SS
+   * - DR-40
+     - Section 12.1 still said that enables from ``sol_req_valid`` came
+       too late for a gate, the tree table did not list the new gate, and
+       the budgets of sections 12.3 and 14.4 did not cover its enable.
+     - Low
+     - Reworded: the fields' own enables come through the fill logic; the
+       gate is listed with the group gates; section 14.4 gives the budget.
+     - Document
+   * - DR-41
+     - Section 12.3 says that flops behind the port branch do not count as
+       gated, yet these 534 (about 4% of the sinks) now have a working
+       gate.
+     - Low
+     - They count as gated (section 12.1); only a gate with a constant
+       enable does not count.
+     - ``make design-metrics``
+
+Cases worked that held: a single request with the head free; the head busy
+and the skid empty; both full; a request withdrawn while ready is low,
+which sections 2 and 9 allow; the skid moving into the head with
+``sol_req_valid`` low; the APB side; scan shift, in which ``scan_en`` opens
+the gate; hold of the enable at FF (about 60 ps even at a zero minimum
+input delay); sections 7.1.6, 9 and 13, which need no change. The review
+also asked section 9 to say whether valid may fall before it is accepted;
+the interface follows section 2, which does not require it to stay high.

@@ -701,10 +701,16 @@ own on that branch, enabled by the accept (``net_in_valid`` with the
 registered ready).
 
 Below the unit gates, synthesis gates each group of registers that shares a
-load enable (four registers or more). The solver request capture registers
-are kept out of this, because their enables come from ``sol_req_valid`` too
-late for a gate. They load only while a request is offered, so they hold
-while the port is idle.
+load enable (four registers or more). The solver request fields (the write
+flag, address and data of the head and skid registers, 534 registers) are
+kept out of this, because their load enables come from ``sol_req_valid``
+through the fill logic. They sit behind one coarse gate of their own on the
+ungated branch instead, open while ``sol_req_valid`` is high or the skid
+register is full, which covers every load of both fields. The gate's enable
+is one OR gate behind the port's input buffer, and section 14.4 gives its
+budget. The valid flags, the ready register and the response queue stay on
+the ungated branch. The fields have no reset, so the gate needs no edge
+during the core reset. These registers count as gated.
 
 12.2 Resets
 -----------
@@ -797,7 +803,7 @@ Root level                    the five unit gates (``ICGx4``, LVT) in a row at t
                               beside them the port branch's head, a gate of the same type that
                               is always enabled; the flops behind it do not count as gated
 Unit and port branches        one tree each, from the tree builder
-Group gates                   synthesis's gates, ``ICGx2`` (LVT)
+Group gates                   synthesis's gates and the solver capture gate, ``ICGx2`` (LVT)
 Leaves                        clusters of about 20 registers
 ============================  ===============================================================
 
@@ -855,6 +861,13 @@ register mean, so 25 ps leaves room for the estimate's error. The short
 paths from the data inputs into such a register, and the scan hop into
 it, need about 20 ps more hold at FF, which the tree repair's hold passes
 in both modes add.
+
+Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``,
+RVT) as well as its buffers. An ``HB4xp67`` gives about 38 ps at FF for
+0.36 fJ of internal energy for a rise and a fall, where a ``BUFx2`` gives about
+17 ps for 0.66 fJ, so the same hold takes fewer cells and less power at
+every load. The platform bars these cells, and they are freed for the hold
+repair alone, so that no setup repair picks them.
 
 The core reset passes through about twenty levels of logic into the
 pipeline registers and the enables of the unit gates, whose clock pins lead
@@ -1041,7 +1054,12 @@ the clock's OCV and the port registers' skew from the mean, which section
 12.3 budgets at 23 and 25 ps. The port registers sit
 on the ungated leaf branch near their edge, so this time is spent on the
 port buffer and the wire to the register. The solver and block-complete
-outputs have the least margin, 266 ps after derating. The APB budget of
+outputs have the least margin, 266 ps after derating. The solver capture
+gate's enable has the solver's 409 ps less the gate's clock lead over its
+registers (about 110 ps at SS with two buffer levels below it), 40 ps of
+gate setup, 30 ps of uncertainty, 23 ps of OCV and 25 ps of skew, which
+after the late derate leaves about 170 ps for the input buffer, the wire and
+the OR gate, or about 60 ps of margin. The APB budget of
 5 ns leaves half of the 10 ns ``pclk`` period inside the block.
 
 14.5 Power and IR

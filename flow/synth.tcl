@@ -6,10 +6,10 @@
 # clock gates are inferred from the load enables first, and registers are
 # split into bits.
 #
-# The solver request capture registers stay on the ungated branch. Their
-# load enables come from sol_req_valid, too late in the cycle for a gate's
-# enable, so the enables are turned into multiplexers before the gates are
-# inferred. The skid fields are found from their outputs and the head
+# The solver request capture registers have one coarse gate of their own
+# in the RTL. Their load enables come from sol_req_valid through the fill
+# logic, too late in the cycle for a gate's enable, so the enables are
+# turned into multiplexers before the gates are inferred. The skid fields are found from their outputs and the head
 # fields from their enable, since the head's outputs take the names of the
 # nets they drive. clockgate skips any module that is not selected whole,
 # which rules out a narrower selection.

@@ -7,7 +7,8 @@
 #
 # hfe_solver.sv of revision 58816c0, before the next state of ready_q,
 # owed_q and skid_valid_q was selected by the late ports in kit cells,
-# is compared with the present one. The kit cells are read from the
+# is compared with the present one, whose capture clock gate is written
+# as the load enable of the registers behind it. The kit cells are read from the
 # kit's Liberty with their functions. Yosys pairs the signals of equal
 # name, and equiv_simple and equiv_induct -seq 2 must prove every pair,
 # registers and outputs included, from any common state. With --bad the
@@ -61,9 +62,27 @@ import os
 import sys
 
 out, present = sys.argv[1], sys.argv[2]
+# The capture gate becomes the load enable that it stands for, so that
+# the proof also shows that closing it loses no load.
+gate = """  hfe_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (capture_open),
+    .test_enable (scan_en),
+    .gclk        (clk_capture)
+  );
+"""
+ungate = [
+    ("  input  logic         scan_en,\n", ""),
+    ("  logic clk_capture;\n", ""),
+    (gate, ""),
+    ("always_ff @(posedge clk_capture) begin\n    if (head_fill) begin",
+     "always_ff @(posedge clk) begin\n    if (capture_open & head_fill) begin"),
+    ("always_ff @(posedge clk_capture) begin\n    if (skid_fill) begin",
+     "always_ff @(posedge clk) begin\n    if (capture_open & skid_fill) begin"),
+]
 edits = {
     "hfe_solver_ref.sv": (f"{out}/hfe_solver_ref.sv", "hfe_solver_old", []),
-    "hfe_solver_new.sv": (present, "hfe_solver_new", [(os.environ["OLD"], os.environ["NEW"])]),
+    "hfe_solver_new.sv": (present, "hfe_solver_new", ungate + [(os.environ["OLD"], os.environ["NEW"])]),
 }
 for name, (source, module, changes) in edits.items():
     text = open(source).read()

@@ -206,6 +206,7 @@ module hfe #(
   hfe_solver u_solver (
     .clk              (clk),
     .rst_core_n       (rst_core_n),
+    .scan_en          (scan_en),
     .phase            (phase),
     .unfold_busy      (busy_unfold),
     .sol_req_valid    (sol_req_valid),

@@ -1,5 +1,5 @@
 // ====================================================================
-// hfe_clock_gate.sv    Root clock gate on the kit ICG cell
+// hfe_clock_gate.sv    Clock gate on the kit ICG cell
 // ====================================================================
 
 module hfe_clock_gate (

@@ -5,6 +5,7 @@
 module hfe_solver (
   input  logic         clk,
   input  logic         rst_core_n,
+  input  logic         scan_en,
   input  logic [1:0]   phase,
   input  logic         unfold_busy,
 
@@ -42,11 +43,9 @@ module hfe_solver (
   logic ready_q;
   logic accept;
   logic drop;
-  logic keep;
 
   assign accept = sol_req_valid & ready_q;
   assign drop   = accept & sol_req_write & (phase == PHASE_FOLD);
-  assign keep   = accept & ~drop;
 
   // ------------------------------------------------------------------
   // Head and skid registers
@@ -61,29 +60,33 @@ module hfe_solver (
   logic [9:0]   skid_addr_q;
   logic [255:0] skid_data_q;
   logic         head_free;
-  logic         head_load;
   logic         head_fill;
   logic         skid_fill;
 
   assign head_free = ~head_valid_q | sreq_ready;
-  assign head_load = head_free & (skid_valid_q | keep);
   assign head_fill = head_free & (skid_valid_q | sol_req_valid);
   assign skid_fill = ~skid_valid_q & sol_req_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      head_valid_q <= 1'b0;
-    end else begin
-      head_valid_q <= (head_valid_q & ~head_free) | head_load;
-    end
-  end
+  // Capture clock, open while a request is offered or the skid register
+  // is full, which covers both fields' loads. The fields' own enables
+  // come from sol_req_valid through the fill logic, too late for a gate
+  // of their own, so they stay multiplexers behind this gate.
+  logic capture_open;
+  logic clk_capture;
+
+  assign capture_open = sol_req_valid | skid_valid_q;
+
+  hfe_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (capture_open),
+    .test_enable (scan_en),
+    .gclk        (clk_capture)
+  );
 
   // The request fields load whenever their register is free and a request
-  // is offered, taken or not, so that they hold while the port is idle.
-  // Their enables are multiplexers on the ungated branch, since
-  // sol_req_valid comes too late for a clock gate, and the fields are read
-  // only while the matching valid bit is set.
-  always_ff @(posedge clk) begin
+  // is offered, taken or not, and are read only while the matching valid
+  // bit is set.
+  always_ff @(posedge clk_capture) begin
     if (head_fill) begin
       head_write_q <= skid_valid_q ? skid_write_q : sol_req_write;
       head_addr_q  <= skid_valid_q ? skid_addr_q  : sol_req_addr;
@@ -91,7 +94,7 @@ module hfe_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_capture) begin
     if (skid_fill) begin
       skid_write_q <= sol_req_write;
       skid_addr_q  <= sol_req_addr;
@@ -113,10 +116,11 @@ module hfe_solver (
   // stalled, always finds a free entry.
   //
   // sol_req_valid, sol_req_write and sol_rsp_ready come late in the
-  // cycle. The next values of ready_q, owed_q and skid_valid_q are worked
-  // out from registers alone for each case of these ports (nothing
-  // offered, a write offered or a read offered, each with sol_rsp_ready
-  // low and high), and the ports then select among them in kit cells.
+  // cycle. The next values of ready_q, owed_q, skid_valid_q and
+  // head_valid_q are worked out from registers alone for each case of
+  // these ports (nothing offered, a write offered or a read offered, each
+  // with sol_rsp_ready low and high), and the ports then select among
+  // them in kit cells.
   // Written as logic, the selection was rebuilt by synthesis into up to
   // nine levels behind sol_req_valid.
   logic [2:0] owed_q;
@@ -126,6 +130,9 @@ module hfe_solver (
   logic       next_skid_idle;
   logic       next_skid_write;
   logic       next_skid_read;
+  logic       next_head_idle;
+  logic       next_head_write;
+  logic       next_head_read;
   logic [2:0] next_owed_idle  [2];
   logic [2:0] next_owed_read  [2];
   logic [1:0] next_ready_idle;
@@ -141,6 +148,10 @@ module hfe_solver (
   assign next_skid_idle  = rst_core_n & ~head_free & skid_valid_q;
   assign next_skid_write = rst_core_n & ~head_free & (skid_valid_q | write_kept);
   assign next_skid_read  = rst_core_n & ~head_free & (skid_valid_q | ready_q);
+
+  assign next_head_idle  = rst_core_n & ((head_valid_q & ~head_free) | (head_free & skid_valid_q));
+  assign next_head_write = rst_core_n & ((head_valid_q & ~head_free) | (head_free & (skid_valid_q | write_kept)));
+  assign next_head_read  = rst_core_n & ((head_valid_q & ~head_free) | (head_free & (skid_valid_q | ready_q)));
 
   assign next_owed_idle[0] = owed_q & {3{rst_core_n}};
   assign next_owed_idle[1] = (owed_q - {2'b00, rsp_valid_q}) & {3{rst_core_n}};
@@ -166,6 +177,7 @@ module hfe_solver (
   logic [2:0] owed_if_read;
   logic [2:0] owed_d;
   logic       skid_valid_d;
+  logic       head_valid_d;
 
   INVx2_ASAP7_75t_SL u_valid_n     (.A(sol_req_valid), .Y(valid_n));
   INVx2_ASAP7_75t_SL u_write_n     (.A(sol_req_write), .Y(write_n));
@@ -225,10 +237,18 @@ module hfe_solver (
     .Y  (skid_valid_d)
   );
 
+  AO332x2_ASAP7_75t_SL u_head_next (
+    .A1 (sol_req_valid), .A2 (sol_req_write), .A3 (next_head_write),
+    .B1 (sol_req_valid), .B2 (write_n),       .B3 (next_head_read),
+    .C1 (valid_n),       .C2 (next_head_idle),
+    .Y  (head_valid_d)
+  );
+
   always_ff @(posedge clk) begin
     ready_q      <= ready_d;
     owed_q       <= owed_d;
     skid_valid_q <= skid_valid_d;
+    head_valid_q <= head_valid_d;
   end
 
   // ready_q sees the phase one cycle late, so one request can still be
