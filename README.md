@@ -19,31 +19,30 @@ solver port (cyan) on the east edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d093e1a, with
-`TRACKER_ENTRIES` = 128 (the planned size); five later changes carry their
+`TRACKER_ENTRIES` = 128 (the planned size); six later changes carry their
 reasons from reports (d881d66, the response ring of 989e1f7, the power
-changes of ad6746a, the read-credit rewrite of 3df7eee, and the solver
-port selection of cb257c4, which replaces it). The run table is
+changes of ad6746a, the read-credit rewrite of 3df7eee, the solver
+port selection of cb257c4, which replaces it, and the solver capture gate
+with the head valid selection of c450b78). The run table is
 `runs/README.rst`.
 
-Run route-7 (`runs/route-7.rst`) is one `make signoff` at commit f81bc3f
-(RTL 3df7eee) from an empty build folder, in 3 hours 20 minutes. Its
-sign-off ends SIGNOFF FAIL with 25 checks passing: setup misses by 6.6 ps
-at SS on six endpoints, and the pending rows of two items that now pass
-(output setup, clock slew) had gone stale. Route-7b is route-7's ECO
-database taken through the final stage of commit cecdfdc, whose
-threshold swaps take the last setup misses (30 swaps), then the GDS and
-a whole sign-off: one endpoint misses setup, by 4.7 ps
-(`sol_req_valid` into `u_solver.sol_req_ready`), and every other check
-of the command passes. That path's structural fix (cb257c4) and the flow
-changes after f81bc3f (constraints read after the parasitics, gate
-sizing in the tree, port trees released at global routing, the final
-swap stage) have reached global routing in trials only
-(`runs/cts-2.rst`); no `make signoff` has run at the present commit.
+Run route-8 (`runs/route-8.rst`) is `make signoff` at commit 670ca09
+(RTL cb257c4), the first layout of the solver port selection in kit
+cells. Its sign-off ends SIGNOFF OPEN with 26 checks passing: the only
+failing item is setup at SS, -11.2 ps on one endpoint (`sol_req_write`
+into the solver's head valid register), which stands in
+`signoff/pending`. Route-7b's miss on `sol_req_ready` now passes.
+Commit c450b78 selects the head valid register's next value by the ports
+in the same way, and adds the solver capture gate and the HB delay cells
+for hold (`runs/power-1.rst`); it has not yet been laid out in a whole
+run. The table below still gives route-7b's figures, the last run whose
+every figure was read into it.
 
-Of the own checks, the quarter-rate power ratio fails (42.0% against
-40%); the idle ratio, the SRAM clock lead at SS, gating, SLVT share,
+Of route-8's own checks, the quarter-rate power ratio fails (41.4%
+against 40%) and the SRAM clock lead at SS is 2.6 and 4.6 ps over its
+range on two macros; the idle ratio (12.2%), gating, SLVT share,
 utilization, scan, reset and floorplan checks pass. The clock tree is
-still the tree builder's (register mean about 470 to 520 ps at SS); the
+still the tree builder's (register mean 444.3 ps at SS in route-8); the
 short tree planned in section 12.3 of the specification, reviewed in
 `doc/design_review.rst` section 5, is not built yet. Every miss stands
 in `signoff/pending`.
