@@ -7,7 +7,7 @@ Lirone-HFE chip integration notes
 =========================================
 
 1. Design
-=========
+===========
 
 The halo fold and unfold engine (``hfe``) is one flat ASAP7 block with 12
 SRAM macros, a core clock ``clk`` of 909 ps, an APB clock ``pclk`` of
@@ -16,11 +16,12 @@ clock, power and time the block from its hand-off views. Port behaviour and
 registers are given in Lirone-HFE ports and registers, and section numbers
 below refer to the specification (Lirone-HFE halo fold and unfold engine).
 
-The views and every figure in these notes come from run route-6 (commit
-0a844d1, RTL 3df7eee), whose final database and sign-off output the views
-were built from. Its sign-off ended with open items, and the two that reach
-the chip are the solver port misses of section 5. Each table names its run,
-so a later run replaces the tables as they stand.
+The views and every figure in these notes come from release 1.0 (commit
+71814f3), whose layout is run route-9 (commit c450b78, the same RTL and
+flow), and whose final database and sign-off output the views were built
+from. Its sign-off passed every check, so no open item reaches the chip.
+Each table names its run, so a later run replaces the tables as they
+stand.
 
 2. Views
 ========
@@ -31,7 +32,7 @@ so a later run replaces the tables as they stand.
 ``make views`` writes the views into ``build/views`` from the final database
 and the outputs of ``make signoff-run`` and ``make power-runs``. ``make
 views-check`` first shows a spoiled copy of the views failing, then reads
-each view back with the tool that uses it. On the views of route-6 it
+each view back with the tool that uses it. On the views of release 1.0 it
 passed, with the same 1,159 ports in the netlist, the abstract and the three
 timing models. The files and their readers are listed below.
 
@@ -87,8 +88,8 @@ register nearest the mean clock arrival at all three corners.
 =======  ==============================================================
 Clock    Reference pin in ``hfe.sdc``
 =======  ==============================================================
-clk      ``u_accum.g_bank[3].u_bank.data_q[0][114]$_DFFE_PP_/CLK``
-pclk     ``u_regs.apb_prdata[5]$_DFFE_PP_/CLK``
+clk      ``u_solver.rsp_data_q[3][203]$_DFFE_PP_/CLK``
+pclk     ``u_regs.apb_prdata[6]$_DFFE_PP_/CLK``
 =======  ==============================================================
 
 The three SPEF files are identical, because the kit's extraction rules hold
@@ -123,12 +124,12 @@ them lies inside the block behind a two-flop synchronizer (section 12.1),
 so the chip treats the two clocks as asynchronous. The clock pins are
 listed below, with the pin capacitance from the timing models.
 
-=======  =====================  =============  =============  =============  =========
+=======  =====================  =============  =============  =============  ===========
 Clock    Period                 SS (fF)        TT (fF)        FF (fF)        Run
-=======  =====================  =============  =============  =============  =========
-clk      909 ps (1.1 GHz)       16.19          16.55          17.11          route-6
-pclk     10 ns (100 MHz)        6.70           7.06           7.61           route-6
-=======  =====================  =============  =============  =============  =========
+=======  =====================  =============  =============  =============  ===========
+clk      909 ps (1.1 GHz)       17.60          17.96          18.51          release 1.0
+pclk     10 ns (100 MHz)        6.65           7.01           7.56           release 1.0
+=======  =====================  =============  =============  =============  ===========
 
 The insertion delay of each clock from its pin is listed below for the
 rising edge. The earliest and latest sinks are the timing models' minimum
@@ -140,26 +141,27 @@ macros left out), each taken midway between its early and late arrival. It
 was measured in OpenSTA on the same views with no driver ahead of the pin,
 the way the sign-off measures it.
 
-=======  ======  ===============  ===============  ===============  =========
+=======  ======  ===============  ===============  ===============  ===========
 Clock    Corner  Earliest sink    Latest sink      Register mean    Run
                  (ps)             (ps)             (ps)
-=======  ======  ===============  ===============  ===============  =========
-clk      SS      319.6            473.6            436.8            route-6
-clk      TT      239.1            355.1            323.3            route-6
-clk      FF      194.2            293.3            259.1            route-6
-pclk     SS      100.8            115.2            108.4            route-6
-pclk     TT      73.9             87.1             79.7             route-6
-pclk     FF      58.9             71.3             63.8             route-6
-=======  ======  ===============  ===============  ===============  =========
+=======  ======  ===============  ===============  ===============  ===========
+clk      SS      251.1            447.4            401.5            release 1.0
+clk      TT      193.2            342.0            304.5            release 1.0
+clk      FF      160.1            281.5            249.0            release 1.0
+pclk     SS      87.8             98.4             93.3             release 1.0
+pclk     TT      66.2             74.4             70.1             release 1.0
+pclk     FF      54.0             60.9             57.2             release 1.0
+=======  ======  ===============  ===============  ===============  ===========
 
 The chip's tree should treat the ``clk`` and ``pclk`` pins as sinks whose
 insertion delay is the register mean, so that the chip's registers at the
 block's ports are clocked with the block's registers. The spread between
 earliest and latest sink lies inside the block and is signed off there. For
-``clk`` the earliest sinks are the SRAM clock pins, which lead their
-registers on purpose (section 12.3). ``hfe.sdc`` keeps a ``BUFx4`` driver
+``clk`` the earliest sink is the second stage of the core reset
+synchronizer, and the SRAM clock pins come next; both lead the registers
+on purpose (section 12.3). ``hfe.sdc`` keeps a ``BUFx4`` driver
 ahead of the pin, as the sign-off does, which puts its mean and reference
-later (471.9 ps for ``clk`` at SS in route-6's sign-off).
+later (437.5 ps for ``clk`` at SS in the release's sign-off).
 
 4.2 Resets
 ----------
@@ -227,32 +229,31 @@ For the chip this means the following.
   after the reference edge, and its outputs change no earlier than that
   edge. The chip's own hold at its capturing registers rests on the
   clock-to-output arcs of the timing models.
-* Route-6 misses two solver budgets at SS. ``sol_req_valid`` must arrive
-  21.1 ps inside its budget (478.9 ps outside), and ``sol_req_ready`` leaves
-  24.5 ps late (475.5 ps outside). Both are open in the sign-off and stand in
-  the chip's budget until a later run closes them.
+* Release 1.0 meets every budget at every corner. The least margin is on
+  the solver response data, whose worst bit (``sol_rsp_data[255]``)
+  leaves the block 3.0 ps inside its 500 ps at SS.
 
 6. Scan
 =======
 
 The block has full scan with mux-D scan flops. Only the reset synchronizers
-are outside the chains. The chains of route-6 are listed below.
+are outside the chains. The chains of release 1.0 are listed below.
 
-=======  ================================  =======  ============  =========
+=======  ================================  =======  ============  ===========
 Chain    Ports                             Clock    Flops         Run
-=======  ================================  =======  ============  =========
-0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         route-6
-1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    route-6
-8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            route-6
-Total                                               12,223        route-6
-=======  ================================  =======  ============  =========
+=======  ================================  =======  ============  ===========
+0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.0
+1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.0
+8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.0
+Total                                               12,223        release 1.0
+=======  ================================  =======  ============  ===========
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` holds
 the reset synchronizers inactive. Both are held low in functional
 operation. Shift runs with both high and both clocks at 100 MHz (10 ns),
 with half a period (5 ns) outside the block on every port. A full load
-takes 1,521 shift cycles, 15.2 us at 100 MHz. In route-6 shift setup has
-4.52 ns of slack at SS, and the shift of every bit through all nine chains
+takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.0 shift setup has
+4.50 ns of slack at SS, and the shift of every bit through all nine chains
 passed in simulation of the final netlist. Capture, with ``scan_mode`` high
 and ``scan_en`` low, is not one of the timed modes.
 
@@ -272,14 +273,14 @@ block, 4 x 4 on a 50 um grid centred on the outline, with ``VDD`` and
 covers two straps of its own net wherever it lands. The bump centres are
 listed below in um from the block's south-west corner.
 
-==========  =========  =========  =========  =========  =========
+==========  =========  =========  =========  =========  ===========
 y (um)      x 36.24    x 86.24    x 136.24   x 186.24   Run
-==========  =========  =========  =========  =========  =========
-181.11      VSS        VDD        VSS        VDD        route-6
-131.11      VDD        VSS        VDD        VSS        route-6
-81.11       VSS        VDD        VSS        VDD        route-6
-31.11       VDD        VSS        VDD        VSS        route-6
-==========  =========  =========  =========  =========  =========
+==========  =========  =========  =========  =========  ===========
+181.11      VSS        VDD        VSS        VDD        release 1.0
+131.11      VDD        VSS        VDD        VSS        release 1.0
+81.11       VSS        VDD        VSS        VDD        release 1.0
+31.11       VDD        VSS        VDD        VSS        release 1.0
+==========  =========  =========  =========  =========  ===========
 
 The IR figures of section 7.2 hold for these positions. A chip bump grid
 that lands elsewhere over the block needs the block's IR analysis run again
@@ -294,30 +295,30 @@ budget. The analysis feeds the grid at the bump pads, so the drop in the
 bumps, the package and the chip's supply network above M9 lies outside this
 share. Drop is linear in current, so the sign-off limit at full load is
 3 / 1.25 = 2.4%, or 16.8 mV of the 0.7 V typical supply. The static drop of
-route-6 at its full-load power (section 7.3) is listed below.
+release 1.0 at its full-load power (section 7.3) is listed below.
 
-=====  ==================  ===========  ====================  ===========  =========
+=====  ==================  ===========  ====================  ===========  ===========
 Rail   At full load        Limit        At 1.25 times         Share        Run
-=====  ==================  ===========  ====================  ===========  =========
-VDD    2.279%              2.4%         2.85%                 3%           route-6
-VSS    2.251%              2.4%         2.81%                 3%           route-6
-=====  ==================  ===========  ====================  ===========  =========
+=====  ==================  ===========  ====================  ===========  ===========
+VDD    2.244%              2.4%         2.80%                 3%           release 1.0
+VSS    2.052%              2.4%         2.56%                 3%           release 1.0
+=====  ==================  ===========  ====================  ===========  ===========
 
 7.3 Power
 ---------
 
 ``power.txt`` and the three JSON reports give the block's power for three
 loads at the typical corner, each from a gate-level bench run on the final
-netlist with extracted parasitics. The figures of route-6 are listed below.
+netlist with extracted parasitics. The figures of release 1.0 are listed below.
 
-========  =================  ==========  ==========  ==========  ==========  ==========  =========
+========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 Load      Bench run          Total (mW)  SRAM (mW)   Cells (mW)  Clock (mW)  Leakage     Run
                                                                              (mW)
-========  =================  ==========  ==========  ==========  ==========  ==========  =========
-Idle      ``test=quarter``   31.61       27.55       4.06        1.55        1.66        route-6
-Quarter   ``test=quarter``   71.03       57.26       13.77       5.27        1.64        route-6
-Full      ``test=workload``  90.60       57.55       33.05       8.96        1.64        route-6
-========  =================  ==========  ==========  ==========  ==========  ==========  =========
+========  =================  ==========  ==========  ==========  ==========  ==========  ===========
+Idle      ``test=quarter``   29.40       27.55       1.85        0.81        1.65        release 1.0
+Quarter   ``test=quarter``   68.54       57.27       11.27       4.28        1.64        release 1.0
+Full      ``test=workload``  87.57       57.56       30.00       7.59        1.64        release 1.0
+========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 
 8. Estimates
 ============

@@ -962,7 +962,7 @@ area at a starting utilization of 54% with the macros counted:
 The flow places the outline fixed at the RTL freeze, a core of 218.160 x
 207.900 um (45,355.5 um2) and a die of 222.480 x 212.220 um (47,214.7
 um2), and no longer derives it from synthesis; the starting utilization
-check still reads 54.03% (route-7). The planned outline was about 215 um
+check reads 54.05% (release 1.0). The planned outline was about 215 um
 wide and 205 um high (44,075 um2). At
 54% it holds 23,800 um2 of cells and macros, which leaves about 6,340 um2
 for standard cells, or 0.13 um2 per instance at 48,000 instances. The macros
@@ -1115,3 +1115,31 @@ M7     straps           0.544        10.8
 M8     mesh             1.6          8.0
 M9     mesh, pins       1.6          8.0          under the bumps
 =====  ===============  ===========  ===========  ==========================
+
+14.6 As built
+-------------
+
+Release 1.0 (run route-9) was built to the figures below, each from its
+sign-off or from the project's own checks on the final database. Timing
+is at SS unless stated.
+
+==================================  =================================================
+Figure                              Release 1.0
+==================================  =================================================
+Register mean clock arrival         437.5 ps at SS, 324.9 ps at TT, 262.1 ps at FF
+Port registers from the mean        25.7 ps at SS, 18.8 ps at TT, 15.5 ps at FF
+Clock pin slew at TT                49.1 ps worst
+Clock tree                          2,302 tree buffers, 123 delay buffers, 877 leaf
+                                    balance buffers, 121 slew buffers, 223 gates
+Hold cells                          4,929 (4,829 ``HB4xp67``), and 3 from the ECO
+Worst setup and hold                +3.0 ps setup at SS, +5.5 ps hold at FF
+Flops behind clock gates            99.13% of 12,229
+Utilization                         54.05% at the floorplan, 59.6% placed
+Static IR drop                      VDD 2.244%, VSS 2.052% at full load
+Standard-cell power                 30.00 mW full, 1.85 mW idle (6.2%), 11.27 mW
+                                    quarter rate (37.6%)
+==================================  =================================================
+
+The clock tree is the tree builder's below the five unit gates. The short
+tree of section 12.3, with its common trunk and 300 ps of insertion, is
+not built, so the register mean stands about 140 ps over that plan.

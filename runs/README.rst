@@ -44,6 +44,8 @@ route-7       3df7eee     GDS, sign-off    -6.6      -23       +4.3      0      
 route-7b      3df7eee     GDS, sign-off    -4.7      -5        +4.3      0           0        27,171
 power-1       cb257c4     global routing   -16.3     -200      -3.6      0           n/a      27,001
 route-8       cb257c4     GDS, sign-off    -11.2     -11       +1.5      0           0        27,108
+route-9       c450b78     GDS, sign-off    +3.0      0         +5.5      0           0        27,003
+release-1.0   c450b78     sign-off         +3.0      0         +5.5      0           0        27,003
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -56,7 +58,9 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``ir-1.rst``, ``eco-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``,
 ``route-6.rst``, ``trial-q.rst``, ``cts-2.rst`` (with trials T2 to T4),
 ``corr-1.rst``, ``hold-1.rst``, ``route-7.rst``, ``power-1.rst``
-(its row gives trial t7 at global routing) and ``route-8.rst``. Runs ir-1 and eco-1 worked on route-1's
+(its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``
+and ``release-1.0.rst``. Release 1.0 is commit 71814f3 on route-9's
+layout; its row is the sign-off of that commit on route-9's database. Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
