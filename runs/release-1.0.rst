@@ -21,21 +21,23 @@ checks and the views again from route-9's final database. The release
 bars, ``signoff run signoff/hfe.toml --release``, ran on the same
 database after the sign-off.
 
-=================================  ========================  ================
+=================================  ==========================================================
 Run                                Verdict
-==========================  ========================  ================
+=================================  ==========================================================
 ``make signoff``, sign-off         SIGNOFF PASS, 27 checks passed
-``signoff run --release``          RELEASE_VERDICT
+``signoff run --release``          SIGNOFF PASS, 28 checks passed
 Own checks                         all pass but the reset simulation and the SRAM clock lead
-==========================  ========================  ================
+=================================  ==========================================================
 
 The checks with nothing to judge are the lock comparison (no lock in the
 checkout), frozen layers, antennas (the kit has no antenna rules), rebuilt
-views, hardened levels, faults and, in the sign-off run, the record, which
-was written rather than compared.
+views, hardened levels and faults, and, in the sign-off run, the record,
+which was written rather than compared. Under the release bars the record
+was compared with the figures that the sign-off run had written, and its
+25 items passed.
 
 1. Figures
-==========================  ========================  ================
+==========
 
 The figures of the release are those of ``route-9.rst`` sections 2 and 3,
 which the release run's sign-off and power runs gave again to the last
@@ -54,7 +56,7 @@ back after failing on a spoiled copy. The files and their sizes are
 listed below.
 
 ==========================  ========================  ================
-View                        File                  Size (bytes)
+View                        File                      Size (bytes)
 ==========================  ========================  ================
 Abstract                    ``hfe.lef``               190,336
 Layout                      ``hfe.gds``               87,896,518

@@ -22,8 +22,8 @@ edge.
 Release 1.0 is commit 71814f3. Its sign-off is **SIGNOFF PASS**: 27
 checks pass, and the rest (the lock comparison, frozen layers, antennas,
 rebuilt views, levels, faults, record) have nothing to judge. The release
-bars, `signoff run signoff/hfe.toml --release`, were run on the same
-database (`runs/release-1.0.rst`). The layout is run route-9
+bars, `signoff run signoff/hfe.toml --release`, run on the same
+database, also end SIGNOFF PASS, with 28 checks (`runs/release-1.0.rst`). The layout is run route-9
 (`runs/route-9.rst`), the whole flow of commit c450b78 from a new clone
 with an empty build folder; 71814f3 differs from it only in the removal of
 a pending row that no longer had a failure under it, and its `make
