@@ -19,7 +19,9 @@ below refer to the specification (Lirone-HFE halo fold and unfold engine).
 The views and every figure in these notes come from release 1.0 (commit
 71814f3), whose layout is run route-9 (commit c450b78, the same RTL and
 flow), and whose final database and sign-off output the views were built
-from. Its sign-off passed every check, so no open item reaches the chip.
+from. Its sign-off passed every check. One open item of the project's own
+checks reaches the chip, the unknown ``blk_done_valid`` of a four-state
+simulation after reset (section 4.2).
 Each table names its run, so a later run replaces the tables as they
 stand.
 
@@ -188,6 +190,15 @@ falls, with the output budget of section 5 counted in that period. After
 the network interface that drives ``net_in`` together with the core, or
 have it restart the packet it was sending. While ``scan_mode`` is high the
 reset synchronizers hold both resets inactive.
+
+In a four-state gate-level simulation of ``hfe.v``, ``blk_done_valid``
+reads unknown after the core reset. The unknown starts at
+``u_accum.u_retire.tok_block``, seven load-enabled bits that the reset
+does not clear, and reaches the output through the enable of a tracker
+clock gate. With those bits forced to 0 the output is known and low on
+every edge after the reset. A chip-level simulation of the netlist should
+force them the same way. Whether another power-up value of those bits can
+raise ``blk_done_valid`` after the reset was not simulated.
 
 5. Port timing
 ==============
