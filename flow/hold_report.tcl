@@ -32,16 +32,16 @@ set block [ord::get_db_block]
 # Hold buffers
 # ---------------------------------------------------------------------
 
-# repair_timing -hold names its buffers holdN, and the routed ECO names
-# its own eco_hold_N.
+# repair_timing -hold names its buffers and HB delay cells holdN, and the
+# routed ECO names its own eco_hold_N.
 set buffers {}
 set buffer_area [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $name]} continue
   set master [$inst getMaster]
-  if {![string match BUF* [$master getName]] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
-    error "$name is a [$master getName], not a buffer"
+  if {![regexp {^(BUF|HB[0-9])} [$master getName]] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    error "$name is a [$master getName], not a buffer or delay cell"
   }
   lappend buffers $name
   dict set buffer_area $name [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -482,7 +482,7 @@ foreach inst [$block getInsts] {
       set launch $driver_inst
       break
     }
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+    if {![regexp {^(BUF|HB[0-9])} [[$driver_inst getMaster] getName]]} break
     if {[dict exists $results [$driver_inst getName]]} {
       lappend held [$driver_inst getName]
     }

@@ -144,3 +144,29 @@ estimate, and the routed leads do not hold the range on every macro
 (route-8: two macros just over 100 ps; route-9: one under 60 ps and two
 over 100 ps). At FF the leads are 12.6 to 56.9 ps, and sign-off's setup
 and hold at every macro pin pass at all three corners.
+
+5. Hold cells by class
+======================
+
+``make hold-report`` on route-9's final database sorts its 4,932 hold
+cells (4,929 from the repair, 3 from the ECO) by the path class that they
+serve, with the power of each class at full load from the sign-off's
+power run.
+
+======================  ==========  ==========  ==========  ==========  ==========
+Class                   Functional  Shift       Neither     Total       Power (uW)
+======================  ==========  ==========  ==========  ==========  ==========
+Scan hop                0           45          2,127       2,172       132.5
+Port input              869         3           33          905         348.5
+Register to register    108         0           938         1,046       158.7
+Register to SRAM        181         0           627         808         153.4
+Port output             0           0           1           1           0.0
+Total                   1,158       48          3,726       4,932       793.2
+======================  ==========  ==========  ==========  ==========  ==========
+
+Against route-6's 8,840 ``BUFx2`` (``hold-1.rst``), the scan hops fell
+from 2,419 to 2,172, the port inputs from 2,735 to 905, the register pairs
+from 2,652 to 1,046 and the SRAM inputs from 1,030 to 808. 1,842 cells
+serve no path that would miss hold without them and sit within the 15 ps
+margin of the repair. The report script now takes the HB delay cells as
+buffers; before, it stopped on the first one.
