@@ -462,7 +462,8 @@ oldest flit in a bank has been given to it once that bank's count is not
 zero. The oldest flit is complete when the counts of both its banks are not
 zero. It then retires, both counts drop by one, and ``tok_valid`` and
 ``tok_block`` are registered at the next edge, which is the edge at which its
-last write lands in the bank. At most one flit retires per cycle, so flits
+last write lands in the bank. Both reset to 0 with the core. At most one
+flit retires per cycle, so flits
 that complete in the same cycle send their tokens in consecutive cycles.
 Solver requests take no entry and send no token.
 

@@ -79,8 +79,13 @@ module hfe_accum_retire #(
     end
   end
 
+  // tok_block is reset with tok_valid although the tracker reads it only
+  // with tok_valid high: in the netlist the tracker's clock gate enables
+  // take it through logic that a four-state simulation cannot resolve.
   always_ff @(posedge clk_accum) begin
-    if (retire) begin
+    if (!rst_core_n) begin
+      tok_block <= '0;
+    end else if (retire) begin
       tok_block <= block_q[head_q];
     end
   end
