@@ -122,7 +122,7 @@ $(eval $(call stage,4_2_clock_taps,4_1_cts,clock_taps,$(CONSTRAINTS) flow/clock_
 $(eval $(call stage,4_3_cts_repair,4_2_clock_taps,cts_repair,$(CONSTRAINTS) flow/clock_report.tcl))
 $(eval $(call stage,5_1_global_route,4_3_cts_repair,global_route,$(CONSTRAINTS) flow/clock_report.tcl))
 $(eval $(call stage,5_2_route,5_1_global_route,detail_route,$(CONSTRAINTS)))
-$(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS)))
+$(eval $(call stage,5_3_eco,5_2_route,eco,$(CONSTRAINTS) flow/clock_report.tcl flow/sram_trim.tcl))
 
 # The ECO's parasitics, extracted in a session that saves no database
 $(RESULTS)/5_3_eco_before.spef: $(RESULTS)/5_2_route.odb $(call stamp,flow/eco_extract.tcl flow/common.tcl flow/config.mk)

@@ -847,9 +847,17 @@ Everything else                the tree                                        n
 
 Each SRAM leads the registers that drive its inputs, which gives its inputs
 hold margin and its read path time. The tap is chosen by measuring every
-candidate at SS. The lead is made of cell delay, so at FF it is about half
-of the SS figure; there it is reported, and sign-off's setup and hold at
-the macro pins decide.
+candidate at SS on the placement estimate. The extracted wires read a
+tap's own wire and the upper levels of the tree faster than that estimate
+(route-9: leads 3 to 10 ps over it on leaf nets, 0.3 ps a micrometre of
+tap wire elsewhere), so each candidate's lead is corrected by those
+amounts and aimed at 70 to 110 ps. On the routed block the
+ECO measures each lead again on the extracted wires, and a macro whose
+lead lies outside 68 to 92 ps gets its tap buffer in the size and
+threshold flavour (``BUFx3`` to ``BUFx16f``) that brings the lead nearest
+80 ps, with the clock pin's slew within 150 ps at SS. The lead is
+made of cell delay, so at FF it is about half of the SS figure; there it
+is reported, and sign-off's setup and hold at the macro pins decide.
 
 An input register is a candidate for the later clock when it is within
 20 ps of missing setup on the placement estimate, because that estimate

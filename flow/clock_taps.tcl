@@ -61,15 +61,30 @@ utl::report "Leaf balance: $removed delay buffers removed, $added buffers added"
 estimate_parasitics -placement
 
 # Each macro is clocked from a net of its own unit's tree, through a buffer
-# of its own beside that net's driver. The tap is chosen so that the clock
-# pin leads the mean of the registers that drive the macro's inputs by 60
-# to 100 ps at SS. The lead gives the macro's inputs their hold margin and
-# its read path the time. It is cell delay and about halves at FF, where
-# it is only reported and sign-off's checks at the macro pins decide.
-set lead_low  60.0
-set lead_high 100.0
-set reach_um  150.0
-set trials    10
+# of its own beside that net's driver. The specification holds the clock
+# pin's lead on the mean of the registers that drive the macro's inputs
+# to 60 to 100 ps at SS. The lead gives the macro's inputs their hold
+# margin and its read path the time. It is cell delay and about halves at
+# FF, where it is only reported and sign-off's checks at the macro pins
+# decide. On route-9 the extracted lead came out 4 to 40 ps over this
+# stage's placement estimate, and a lead over the bound is trimmed in the
+# ECO by the tap buffer's size and flavour, down by up to about 50 ps but
+# up by only about 5. The drift follows the tap: taps on a leaf net, whose
+# registers share the path above it, came out 3 to 10 ps over the
+# estimate; taps on an upper net or on the port branch's delay chain,
+# which reach the macro over a longer wire of their own, 0.19 to 0.43 ps
+# a micrometre of tap wire over it (0.3 on average, 10 to 41 ps). Each
+# candidate's estimate is therefore corrected by 5 ps on a leaf net and by
+# 0.3 ps/um elsewhere, and the corrected lead is aimed at 70 to 110 ps,
+# from up to 16 candidates within 200 um. Route-9's 10 candidates within
+# 150 um, judged uncorrected, left u_grid.g0 at 48 ps on the estimate and
+# 51.7 ps extracted.
+set lead_low  70.0
+set lead_high 110.0
+set leaf_drift 5.0
+set wire_drift 0.3
+set reach_um  200.0
+set trials    16
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
 
 # Nets of a clock subtree below a net, through buffers and inverters only
@@ -143,8 +158,16 @@ foreach macro [$block getInsts] {
     if {$distance > $reach_um} continue
     set arrival [late_arrival [sta_pin $driver] slow]
     if {$arrival eq ""} continue
-    set lead [expr {[dict get $register_mean slow] - $arrival - 20.0 - 0.3 * $distance}]
-    lappend ranked [list [expr {abs($lead - $lead_high)}] $net $distance]
+    # A leaf net drives clock pins of registers or clock gates.
+    set drift [expr {$wire_drift * $distance}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(DFF|SDF|ICG|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+        set drift $leaf_drift
+        break
+      }
+    }
+    set lead [expr {[dict get $register_mean slow] - $arrival - 20.0 - 0.3 * $distance + $drift}]
+    lappend ranked [list [expr {abs($lead - $lead_high)}] $net $distance $drift]
   }
   if {![llength $ranked]} {
     error "$name: no net of the $root_name tree within $reach_um um of its clock pin"
@@ -169,6 +192,8 @@ proc join_tap {buffer net} {
   $buffer setPlacementStatus PLACED
 }
 
+set candidate_report [open $reports/4_2_clock_tap_candidates.rpt w]
+puts $candidate_report [format "%-22s %-34s %6s %9s %9s %9s %6s" macro tap_net um slow_lead corrected fast_lead round]
 for {set round 0} {$round < $trials} {incr round} {
   dict for {name entry} $macros {
     set candidate [lindex [dict get $entry ranked] $round]
@@ -185,22 +210,33 @@ for {set round 0} {$round < $trials} {incr round} {
     foreach corner {slow fast} {
       lappend leads [expr {[dict get $entry means $corner] - [late_arrival [sta::find_pin "$name/clk"] $corner]}]
     }
-    set lead  [lindex $leads 0]
-    set score [expr {min($lead - $lead_low, $lead_high - $lead)}]
+    set lead  [expr {[lindex $leads 0] + [lindex $candidate 3]}]
+    # The corrected lead is judged. A lead over the window costs half as
+    # much as one under it, since the ECO can take a lead down by up to
+    # about 50 ps by the tap buffer's size and flavour, but up by only
+    # about 5.
+    if {$lead > $lead_high} {
+      set score [expr {($lead_high - $lead) / 2.0}]
+    } else {
+      set score [expr {min($lead - $lead_low, $lead_high - $lead)}]
+    }
+    puts $candidate_report [format "%-22s %-34s %6.1f %9.1f %9.1f %9.1f %6d" $name [[lindex $candidate 1] getName] \
+        [lindex $candidate 2] [lindex $leads 0] $lead [lindex $leads 1] $round]
     if {$score > [dict get $entry score]} {
       dict set macros $name score $score
-      dict set macros $name best [concat [lrange $candidate 1 2] $leads]
+      dict set macros $name best [concat [lrange $candidate 1 2] $leads $lead]
     }
   }
 }
 
+close $candidate_report
 set tap_report [open $reports/4_2_clock_taps.rpt w]
-puts $tap_report [format "%-22s %-34s %6s %9s %9s %9s %9s" macro tap_net um slow_regs slow_lead fast_regs fast_lead]
+puts $tap_report [format "%-22s %-34s %6s %9s %9s %9s %9s %9s" macro tap_net um slow_regs slow_lead corrected fast_regs fast_lead]
 dict for {name entry} $macros {
-  lassign [dict get $entry best] net distance slow_lead fast_lead
+  lassign [dict get $entry best] net distance slow_lead fast_lead corrected
   join_tap [dict get $entry buffer] $net
-  puts $tap_report [format "%-22s %-34s %6.1f %9.1f %9.1f %9.1f %9.1f" $name [$net getName] $distance \
-      [dict get $entry means slow] $slow_lead [dict get $entry means fast] $fast_lead]
+  puts $tap_report [format "%-22s %-34s %6.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name [$net getName] $distance \
+      [dict get $entry means slow] $slow_lead $corrected [dict get $entry means fast] $fast_lead]
 }
 
 # ---------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # =====================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] sram_trim.tcl]
 set ::clock_tree_built 1
 load_stage 5_2_route.odb corners $::env(RESULTS_DIR)/5_3_eco_before.spef
 set_propagated_clock [all_clocks]
@@ -186,6 +188,25 @@ if {$route_edits} {
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [$inst getMaster]
   }
+
+  # ---------------------------------------------------------------------
+  # SRAM clock lead trim
+  # ---------------------------------------------------------------------
+
+  # Ahead of the hold buffers, which then see the macros' inputs with
+  # their final clock (sram_trim.tcl). A lead outside 68 to 92 ps is
+  # brought nearest 80 ps by the tap buffer's size and flavour. The slew
+  # bound at the macro clock pin, 150 ps at SS, is under half the 320 ps
+  # limit and over route-9's worst as built (143.8 ps, u_ingress.pb0,
+  # whose setup and hold passed sign-off at every corner).
+  set trim_masters {}
+  foreach size {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
+    foreach trim_vt {SL L R} {
+      lappend trim_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$trim_vt]
+    }
+  }
+  set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 $trim_masters]
+  utl::report "ECO: $trimmed SRAM tap buffers resized"
 
   # The scan enable's nets are repaired too, with the case analysis of the
   # functional mode lifted: that mode holds scan_en at 0 and would hide

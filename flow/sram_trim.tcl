@@ -1,0 +1,92 @@
+# =====================================================================
+# sram_trim.tcl    SRAM clock lead trim on the routed block
+# =====================================================================
+
+# Sourced by eco.tcl, with clock_report.tcl loaded, the slow and fast
+# corners defined and the extracted parasitics read.
+#
+# The clock tap stage chooses each macro's tap on the placement estimate,
+# which reads the upper levels of the tree slower than the extracted wires
+# do. On route-9 the SS lead grew by 4 to 10 ps from that estimate where
+# the tap hangs on a leaf net and by 20 to 40 ps where it hangs on an
+# upper net, and two macros ended over the 100 ps bound. Here, on the
+# extracted wires, a macro whose lead lies outside trim_low to trim_high
+# gets its tap buffer in the size and threshold flavour that brings the
+# lead nearest to lead_target, keeping the clock pin's slew within
+# slew_limit at SS. The buffer keeps its nets, so their extracted wires
+# stay in the timing while the masters are tried; a weaker buffer gives a
+# later clock pin and a smaller lead. An added delay cell was tried first
+# on route-9's routed database, but the macro's clock pin is a large load:
+# a BUFx2 or HB cell there took 73 to 334 ps and a slew of 96 to 404 ps.
+
+# Lead of a macro at one corner: the mean late arrival at the clock pins
+# of the registers that drive its inputs, less the late arrival at its
+# own clock pin, as sram_lead.tcl measures it
+proc sram_register_pins {name} {
+  set data_pins {}
+  foreach pin [get_pins -filter "direction == input" "$name/*"] {
+    if {![string match */clk [get_full_name $pin]]} {
+      lappend data_pins $pin
+    }
+  }
+  return [register_clock_pins [get_fanin -to $data_pins -startpoints_only -only_cells -flat]]
+}
+
+proc late_pin_arrival {pin corner} {
+  set arrival [clock_pin_arrival $pin]
+  if {![dict exists $arrival $corner max]} {
+    error "[get_full_name $pin]: no clock arrival at the $corner corner"
+  }
+  return [dict get $arrival $corner max]
+}
+
+proc sram_trim {report_file lead_target trim_low trim_high slew_limit masters} {
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report "SRAM clock lead at SS on the extracted wires, with the tap buffer as built and as trimmed (ps)"
+  puts $report [format "%-22s %9s %9s %-20s %-20s %9s %9s" macro regs_mean lead tap_buffer trimmed_to lead_new slew_new]
+  set trimmed 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set name [$macro getName]
+    set register_pins [sram_register_pins $name]
+    if {![llength $register_pins]} {
+      close $report
+      error "$name: no clocked register drives its inputs"
+    }
+    set regs_mean [mean [late_arrivals $register_pins slow]]
+    set clock_pin [sta::find_pin "$name/clk"]
+    set lead [expr {$regs_mean - [late_pin_arrival $clock_pin slow]}]
+    set tap [$block findInst "${name}_clock_tap"]
+    if {$tap eq "NULL" || [[$macro findITerm clk] getNet] ne [[$tap findITerm Y] getNet]} {
+      close $report
+      error "$name: its clock pin is not driven by ${name}_clock_tap"
+    }
+    set built [$tap getMaster]
+    if {$lead >= $trim_low && $lead <= $trim_high} {
+      puts $report [format "%-22s %9.1f %9.1f %-20s %-20s" $name $regs_mean $lead [$built getName] "-"]
+      continue
+    }
+    set best [list [expr {abs($lead - $lead_target)}] $built $lead [get_property $clock_pin slew_max]]
+    foreach master $masters {
+      $tap swapMaster $master
+      set lead_new [expr {$regs_mean - [late_pin_arrival $clock_pin slow]}]
+      set slew [get_property $clock_pin slew_max]
+      puts $report [format "%-22s %9s %9s %-20s %-20s %9.1f %9.1f  tried" \
+          $name "" "" "" [$master getName] $lead_new $slew]
+      if {$slew > $slew_limit} continue
+      if {abs($lead_new - $lead_target) < [lindex $best 0]} {
+        set best [list [expr {abs($lead_new - $lead_target)}] $master $lead_new $slew]
+      }
+    }
+    lassign $best distance master lead_new slew
+    $tap swapMaster $master
+    puts $report [format "%-22s %9.1f %9.1f %-20s %-20s %9.1f %9.1f" \
+        $name $regs_mean $lead [$built getName] [$master getName] $lead_new $slew]
+    if {$master ne $built} {
+      incr trimmed
+    }
+  }
+  close $report
+  return $trimmed
+}
