@@ -123,9 +123,16 @@ proc pin_kind {pin} {
   return [iterm_kind [sta::sta_to_db_pin $pin]]
 }
 
-# Endpoints reached from a net through combinational cells. The
-# database escapes the brackets of bus names, which the timer does not.
-proc cone_ends {net} {
+# The cone of a net through combinational cells: forward to its endpoints
+# (ports, and instance pins by name) or backward to its start points
+# (ports, and instances by name). The database escapes the brackets of
+# bus names, which the timer does not.
+proc cone_walk {net forward} {
+  if {$forward} {
+    lassign {OUTPUT isInputSignal isOutputSignal} port_type pin_test next_test
+  } else {
+    lassign {INPUT isOutputSignal isInputSignal} port_type pin_test next_test
+  }
   set found {}
   set seen [dict create]
   set waiting [list $net]
@@ -134,20 +141,24 @@ proc cone_ends {net} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq $port_type} {
         lappend found [list [$bterm getName] port]
       }
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm $pin_test]} continue
       set kind [iterm_kind $iterm]
       if {$kind ne "logic"} {
-        lappend found [list [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $kind]
+        if {$forward} {
+          lappend found [list [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $kind]
+        } else {
+          lappend found [list [[$iterm getInst] getName] $kind]
+        }
         continue
       }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend waiting [$output getNet]
+      foreach next [[$iterm getInst] getITerms] {
+        if {[$next $next_test] && [$next getNet] ne "NULL"} {
+          lappend waiting [$next getNet]
         }
       }
     }
@@ -155,35 +166,12 @@ proc cone_ends {net} {
   return [lsort -unique $found]
 }
 
-# Start points behind a net through combinational cells
+proc cone_ends {net} {
+  return [cone_walk $net 1]
+}
+
 proc cone_starts {net} {
-  set found {}
-  set seen [dict create]
-  set waiting [list $net]
-  while {[llength $waiting] && [dict size $seen] < 20000} {
-    set waiting [lassign $waiting net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        lappend found [list [$bterm getName] port]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set kind [iterm_kind $iterm]
-      if {$kind ne "logic"} {
-        lappend found [list [[$iterm getInst] getName] $kind]
-        continue
-      }
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend waiting [$input getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
+  return [cone_walk $net 0]
 }
 
 # ---------------------------------------------------------------------
