@@ -200,6 +200,12 @@ every edge after the reset. A chip-level simulation of the netlist should
 force them the same way. Whether another power-up value of those bits can
 raise ``blk_done_valid`` after the reset was not simulated.
 
+From commit 9b031bf on, ``tok_block`` resets to 0 with the core
+(specification 7.1.5). The four-state reset simulation of that RTL's
+final netlist, run route-10, finds every control output known on every
+``clk`` edge after the reset, with no bit forced. Release 1.0's views do not carry the
+change.
+
 5. Port timing
 ==============
 

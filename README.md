@@ -32,8 +32,9 @@ ran the sign-off, the power runs, the own checks and the views again.
 
 Every check of the sign-off passes, and so do the project's own checks of
 power, gating, cell shares, utilization, scan shift and floorplan. Two own
-checks fail, the SRAM clock lead at SS and the four-state reset
-simulation (below). The quarter-rate fold draws 37.6% of full-load standard-cell
+checks fail on release 1.0, the SRAM clock lead at SS and the four-state
+reset simulation; both pass on run route-10 of the commits after it
+(below). The quarter-rate fold draws 37.6% of full-load standard-cell
 power and the idle block 6.2%, against 40% and 15%, after the solver
 capture gate and the hold repair with the kit's delay cells (commits
 c450b78 and e45331a, `runs/power-1.rst`).
@@ -41,76 +42,77 @@ c450b78 and e45331a, `runs/power-1.rst`).
 ## Status
 
 The RTL is frozen at commit d093e1a, with `TRACKER_ENTRIES` = 128 (the
-planned size); six later changes carry their reasons from reports
+planned size); seven later changes carry their reasons from reports
 (d881d66, the response ring of 989e1f7, the power changes of ad6746a, the
 read-credit rewrite of 3df7eee, the solver port selection of cb257c4,
-which replaces it, and the solver capture gate with the head valid
-selection of c450b78). The run table is `runs/README.rst`.
+which replaces it, the solver capture gate with the head valid
+selection of c450b78, and the reset on the retirement token's block
+index of 9b031bf). The run table is `runs/README.rst`.
 
-The SRAM clock lead at SS, a figure of the clock plan that the project's
-own check holds to 60 to 100 ps, misses on three of the twelve macros:
-`u_grid.g0` leads by 51.7 ps, `u_grid.g2` by 104.6 ps and `u_unfold.st0`
-by 107.2 ps. Each macro's clock tap is chosen from the placement estimate,
-which the routed layout does not follow closely enough for this range.
-Sign-off's setup and hold at every macro pin pass at all three corners.
-
-The four-state reset simulation of the final netlist finds
-`blk_done_valid` unknown after the core reset. The unknown starts at
-`u_accum.u_retire.tok_block`, a register with a load enable and no reset,
-and reaches the output through the enable of a tracker clock gate; with
-those seven bits set to 0 the output is known on every edge after reset.
-Route-8's netlist of the same tracker RTL passed. A reset on `tok_block`
-is the fix, and has not been made.
+**The current commit is not signed off.** Run route-10 (`runs/route-10.rst`,
+picture `runs/hfe_route10.png`) is one `make signoff` of commit 9c2a20f
+from a new clone with an empty build folder. Every project's own check
+passes on it, the two that failed on release 1.0 included: the reset
+simulation finds every control output known after reset, and the SRAM
+clock leads lie within 70.9 to 90.9 ps at SS (60 to 100 ps), with the tap
+stage's corrected estimate and the ECO's trim of the tap buffers. Its
+sign-off fails on one check, signal slew at FF: nine loads of one net
+read 321.5 to 327.3 ps against 320 ps, in both modes. The net's driver
+gives 10 ps of its own, so the wire must be split; a slew ECO stage that
+buffers the far loads and routes them again has not finished a run. The
+two items stand as pending rows in `signoff/pending`, so the sign-off of
+the current commit reads SIGNOFF OPEN (below), and release 1.0 stays the
+signed-off release.
 
 The clock tree is still the tree builder's, with a register mean of
-437.5 ps at SS against the 300 ps that section 12.3 of the specification
+420.5 ps at SS against the 300 ps that section 12.3 of the specification
 plans; the short tree planned there and reviewed in `doc/design_review.rst`
-section 5 is not built. The hold buffer classes of `runs/hold-1.rst` were not fixed at their
-causes; the kit's delay cells cut their number from 8,900 to 4,929
-instead. Every open item stands in `signoff/pending`.
+section 5 is not built. The hold buffer classes of `runs/hold-1.rst` were
+not fixed at their causes; the kit's delay cells cut their number from
+8,900 to 4,929 on route-9, and route-10 has 5,279.
 
 ## Targets and results
 
-The measured figures of release 1.0 are listed below with the run that
-gave them (see `runs/README.rst`). Route-9 is the release's layout; the
-release run's sign-off of the same database at commit 71814f3 gave the
-same figures. The design is flat, so the sign-off command's own timing is
-the flat timing.
+The measured figures of route-10, the layout of the current commit's
+design, are listed below with the run that gave them (see
+`runs/README.rst`); release 1.0's are in `runs/release-1.0.rst` and
+`runs/route-9.rst`. The design is flat, so the sign-off command's own
+timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | +3.0 ps worst (an output, `sol_rsp_data[255]`), +7.6 ps to an internal endpoint; TT +95.7 ps, FF +142.5 ps | route-9 |
-| Output setup at SS | no violation | +3.0 ps (`sol_rsp_data[255]`) | route-9 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | +26.0 ps SS, +13.5 ps TT, +5.5 ps FF | route-9 |
-| Setup in scan shift | no violation | +4.50 ns at SS | route-9 |
-| Slew | 320 ps | no pin over; worst 291.4 ps at SS, 252.0 ps at FF | route-9 |
-| Capacitance | Liberty limits | no pin over | route-9 |
-| Clock slew at TT | 60 ps | 49.1 ps worst, none of 12,229 pins over | route-9 |
-| Port registers from the register mean | 45.45 ps | 25.7 ps at SS, 18.8 ps at TT, 15.5 ps at FF; none of 2,130 over | route-9 |
-| Static IR drop at workload power | <= 2.4% | VDD 2.244%, VSS 2.052% (estimate) | route-9 |
-| Idle standard-cell power | <= 15% of full load | 1.85 of 30.00 mW, 6.2% (estimate) | route-9 |
-| Quarter-rate standard-cell power | <= 40% of full load | 11.27 of 30.00 mW, 37.6% (estimate) | route-9 |
-| Full-load power, workload | reported | 87.57 mW, of which 57.56 mW macros (estimate) | route-9 |
-| DRC, LVS, router violations | clean | clean: 0 DRC violations, 0 router violations | route-9 |
-| Routing rules of sign-off | clean | 0 violations | route-9 |
-| Equivalence, RTL comparison, gate simulation | pass | pass, pass, pass | route-9 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-9 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-9 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-9 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-9 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | 100% of 757 lines, 100% of 446 branches | route-9 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in control logic; survivors answered in `formal/mutant_survivors.rst` | route-9 |
-| Standard cells | about 48,000 (ceiling 96,000) | 50,786 synthesized cells; 46,883 without buffers and ties at sign-off; 60,612 placed | route-9 |
-| Die area | <= 47,215 um2 | 47,214.7 um2 (die 222.480 x 212.220 um) | route-9 |
-| Flops behind clock gates | >= 90% | 99.13% of 12,229 | route-9 |
-| SLVT share | <= 35% | 3.82% of 60,624 cells | route-9 |
-| Starting utilization | 54% | 54.05% (fixed core 218.160 x 207.900 um) | route-9 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-9 |
-| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-9 final netlist |
-| No unknown control output after reset | passes | fails: `blk_done_valid` unknown after reset (unreset `tok_block` through a clock gate enable); the other eight outputs pass | route-9 final netlist |
-| SRAM clock lead at SS | 60 to 100 ps | 51.7 to 107.2 ps at SS, fails on three macros; 12.6 to 56.9 ps at FF (reported) | route-9 |
-| Clock insertion, register mean at SS | about 300 ps (specification section 12.3) | 437.5 ps (sign-off's mean arrival) | route-9 |
-| Hold buffers | (reported) | 4,929 (4,829 HB4xp67) and 3 from the ECO; route-8 had 8,900 BUFx2 | route-9 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | +1.7 ps worst (an output, `sol_rsp_data[253]`), +2.5 ps to an internal endpoint; TT +85.3 ps, FF +127.6 ps | route-10 |
+| Output setup at SS | no violation | +1.7 ps (`sol_rsp_data[253]`) | route-10 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | +10.6 ps SS, +13.0 ps TT, +5.8 ps FF | route-10 |
+| Setup in scan shift | no violation | +4.51 ns at SS | route-10 |
+| Slew | 320 ps | **fails at FF**: 9 loads of one net at 321.5 to 327.3 ps, both modes (pending); worst 299.5 ps at SS, 305.8 ps at TT | route-10 |
+| Capacitance | Liberty limits | no pin over | route-10 |
+| Clock slew at TT | 60 ps | 43.0 ps worst, none of 12,229 pins over | route-10 |
+| Port registers from the register mean | 45.45 ps | 25.7 ps at SS, 19.9 ps at TT, 16.7 ps at FF; none of 2,128 over | route-10 |
+| Static IR drop at workload power | <= 2.4% | VDD 2.207%, VSS 2.121% (estimate) | route-10 |
+| Idle standard-cell power | <= 15% of full load | 1.85 of 30.34 mW, 6.1% (estimate) | route-10 |
+| Quarter-rate standard-cell power | <= 40% of full load | 11.35 of 30.34 mW, 37.4% (estimate) | route-10 |
+| Full-load power, workload | reported | 87.87 mW, of which 57.52 mW macros (estimate) | route-10 |
+| DRC, LVS, router violations | clean | clean: 0 DRC violations, 0 router violations | route-10 |
+| Routing rules of sign-off | clean | 0 violations | route-10 |
+| Equivalence, RTL comparison, gate simulation | pass | pass, pass, pass | route-10 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-10 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-10 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-10 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-10 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100% of 759 lines, 100% of 447 branches | route-10 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in control logic; survivors answered in `formal/mutant_survivors.rst` | route-10 |
+| Standard cells | about 48,000 (ceiling 96,000) | 51,083 synthesized cells; 47,127 without buffers and ties at sign-off; 60,972 placed | route-10 |
+| Die area | <= 47,215 um2 | 47,214.7 um2 (die 222.480 x 212.220 um) | route-10 |
+| Flops behind clock gates | >= 90% | 99.13% of 12,229 | route-10 |
+| SLVT share | <= 35% | 6.13% of 60,984 cells | route-10 |
+| Starting utilization | 54% | 54.11% (fixed core 218.160 x 207.900 um) | route-10 |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-10 |
+| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-10 final netlist |
+| No unknown control output after reset | passes | passes: every control output known on every `clk` edge after reset | route-10 final netlist |
+| SRAM clock lead at SS | 60 to 100 ps | 70.9 to 90.9 ps at SS; 29.4 to 47.8 ps at FF (reported) | route-10 |
+| Clock insertion, register mean at SS | about 300 ps (specification section 12.3) | 420.5 ps (sign-off's mean arrival) | route-10 |
+| Hold buffers | (reported) | 5,279 hold cells (93 from the ECO); route-9 had 4,932 | route-10 |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
