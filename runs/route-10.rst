@@ -229,10 +229,13 @@ database in a separate folder. The router stopped at the end of its
 first iteration on two pins without an access point (DRT-1231), on
 accumulator registers whose nets the stage had not touched. The stage
 destroys the wires of one such net an attempt and routes again, so its
-second attempt stopped on the other pin, and its third was still routing
-when these records were written (about 25 minutes an attempt). The stage
-is therefore not part of the flow, and the slew rows stay open. Taking
-every such pin of an attempt at once is the next step. The router's
+second attempt stopped on the other pin (about 25 minutes an attempt).
+The third attempt passed the point of the first two and was stopped in
+its fourth iteration with 1,947 violations left, after two hours in all,
+so that these records could be written between runs. The stage is
+therefore not part of the flow, and the slew rows stay open. Taking
+every such pin of an attempt at once, which a version of the stage not
+yet run does, is the next step. The router's
 own first iteration re-routes far more than the two changed nets (1,005
 violations after it), so the stage takes about as long as the ECO's
 routing.
