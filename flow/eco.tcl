@@ -15,11 +15,11 @@ set vt      $::env(PRIMARY_VT_TAG)
 set_thread_count 12
 
 # Threshold swaps keep each cell's footprint and pins, so they need no
-# new wires and come first. Slew is then repaired by the resizer inside
-# the global router's incremental mode, which gives the nets it changes
-# estimated parasitics while every other net keeps its extracted ones,
-# and hold buffers follow. The nets of every cell that was added or
-# resized after the swaps are routed again.
+# new wires and come first. Inside the global router's incremental mode,
+# the SRAM tap trim, the slew buffers and the hold buffers follow, judged
+# on the extracted wires; the new nets are judged again on their global
+# routes, and the block is routed again. Loads near the slew limit on the
+# new extraction start a second such round.
 
 # Extracted parasitics of both corners
 proc read_parasitics {spef} {
@@ -53,9 +53,212 @@ proc summary {when} {
   set shift_hold [worst min]
   scan_shift 0
   set slew [sta::max_slew_violation_count]
-  utl::report [format "%s: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations" \
-      $when $setup $hold $shift_hold $slew]
+  set cap [sta::max_capacitance_violation_count]
+  utl::report [format "%s: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and %d capacitance violations" \
+      $when $setup $hold $shift_hold $slew $cap]
   return [list $setup $hold $shift_hold $slew]
+}
+
+# ---------------------------------------------------------------------
+# Slew: loads near the limit, their buffers, and the rerouting
+# ---------------------------------------------------------------------
+
+# The specification's input slew limit, in ps. Sign-off reads the fast
+# corner's slew too, and there a wire-bound net reads up to 10% more than
+# at the slow one (route-10's net16762: 299.5 ps SS, 327.3 ps FF).
+set ::slew_limit 320.0
+set ::slew_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_$vt]
+
+# The loads whose slew, on the parasitics in use and the worst corner,
+# is at least fraction times the limit: a dict from each net to its
+# driver and those loads. Nets driven from the clock network belong to
+# the tree, and nets driven from a port have no cell to split them from.
+proc slow_loads {fraction {nets ""}} {
+  set bound [expr {$fraction * $::slew_limit}]
+  if {$nets eq ""} {
+    set nets [[ord::get_db_block] getNets]
+  }
+  set found [dict create]
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < $bound} continue
+      lappend loads $pin
+    }
+    if {![llength $loads] || $driver eq "" || [sta::is_clock $driver]} continue
+    dict set found $net [list $driver $loads]
+  }
+  return $found
+}
+
+# Each net's slow loads get a BUFx10 of their own: at their centre, or
+# half way from the driver for a single load, where a buffer at the load
+# would see the whole wire.
+proc split_slow_loads {found} {
+  set count 0
+  dict for {net entry} $found {
+    lassign $entry driver loads
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+      set x [expr {$x + [um $load_x]}]
+      set y [expr {$y + [um $load_y]}]
+    }
+    set n [llength $loads]
+    set x [expr {$x / $n}]
+    set y [expr {$y / $n}]
+    if {$n == 1} {
+      lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+      set x [expr {($x + [um $driver_x]) / 2.0}]
+      set y [expr {($y + [um $driver_y]) / 2.0}]
+    }
+    insert_buffer -load_pins $loads -buffer_cell [$::slew_master getName] \
+        -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
+    incr count
+  }
+  return $count
+}
+
+# Each cell's master, so that every cell added or resized later is found,
+# whichever command changed it
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
+}
+
+# The cells added or resized since cells_before, and their signal nets.
+# A cell that disappeared would leave wires to a pin that no longer
+# exists, so none may.
+proc changed_since {cells_before} {
+  set changed_cells {}
+  set changed_nets {}
+  set names_after {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    lappend names_after $name
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [$inst getMaster]} continue
+    lappend changed_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend changed_nets $net
+      }
+    }
+  }
+  set names_after [lsort $names_after]
+  foreach name [dict keys $cells_before] {
+    if {[lsearch -sorted $names_after $name] < 0} {
+      error "The ECO removed cell $name"
+    }
+  }
+  return [list $changed_cells [lsort -unique $changed_nets]]
+}
+
+# Legalizes the changed cells, every other cell held where it stands, and
+# gives their nets guides (the global router is in its incremental mode
+# on entry). Before routing, the new nets are then judged on the global
+# router's parasitics: without them the resizer and the timer give a
+# new net no wire (EST-0027, wire load model), and on route-10's layout
+# the slew repair's new net16762 so read no violation before routing and
+# 327.3 ps at FF after it. Loads within 10% of the limit there get a
+# buffer of their own, and the round repeats, three times at most.
+proc place_and_guide {cells_before} {
+  for {set pass 0} {1} {incr pass} {
+    lassign [changed_since $cells_before] changed_cells changed_nets
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set found [slow_loads 0.9 $changed_nets]
+    scan_shift 0
+    utl::report "ECO: [llength $changed_cells] cells added or resized, [llength $changed_nets] nets changed, [dict size $found] of them with loads within 10% of the slew limit on global routes"
+    if {![dict size $found] || $pass == 3} break
+    global_route -start_incremental
+    utl::report "ECO: [split_slow_loads $found] buffers for them"
+  }
+  return $changed_cells
+}
+
+# Every signal and clock wire goes, the global routes stay as guides, and
+# the block is routed again. Routing only the changed nets stopped three
+# times on route-4's database with DRT-1231 (a pin without an access
+# point, the same untouched pin each time); route-10's slew trial met the
+# same on two untouched pins, and the router then reworked the whole block
+# from about a thousand violations for two hours without converging. With
+# every wire destroyed, route-4's and route-10's ECOs routed clean in 57
+# and 59 minutes. The router can still stop on a pin without an access
+# point, also on a net that was not touched: every net it names loses its
+# wires too, and the router runs again.
+proc route_all {drc_report} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::report "ECO: wires of $destroyed nets destroyed, global routes kept as guides"
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
+    if {![llength $pins]} {
+      error "Detailed routing failed: $message"
+    }
+    foreach {match inst_name pin_name} $pins {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      utl::report "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$failed} {
+    error "Detailed routing failed after $attempt attempts"
+  }
+  if {![design_is_routed]} {
+    error "Unrouted nets remain after the ECO"
+  }
+}
+
+# Saves the routed block, extracts it in this session (the database is
+# saved first: extraction drops the router's patches from the wires) and
+# reads the extraction into both corners
+proc save_and_extract {} {
+  global_connect
+  save_stage 5_3_eco
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
+  read_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
 }
 
 # The parasitics come from a session of their own (eco_extract.tcl),
@@ -165,29 +368,18 @@ dict for {name master} $clock_cells {
 # Edits that need new wires
 # ---------------------------------------------------------------------
 
-# Slew buffers and hold buffers need the block routed again. Routing only
-# the changed nets stopped three times on route-4's database with DRT-1231
-# (a pin without an access point, the same untouched pin each time, at the
-# start of the router's third iteration). With every signal and clock
-# wire destroyed and the global routes kept as guides, the router ended
-# with no violation in 57 minutes on the same database. route_edits = 0
-# leaves the stage at the threshold swaps.
+# Slew buffers, the SRAM tap trim and hold buffers need the block routed
+# again (route_all). route_edits = 0 leaves the stage at the threshold
+# swaps.
 set route_edits 1
 if {$route_edits} {
-  # ---------------------------------------------------------------------
-  # Slew repair
-  # ---------------------------------------------------------------------
-
   # The router follows each net that changes from here on. The cells as
   # they stand after the threshold swaps are recorded, so that every cell
   # added or resized later is found, whichever command changed it.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [$inst getMaster]
-  }
+  set cells_before [cell_masters]
 
   # ---------------------------------------------------------------------
   # SRAM clock lead trim
@@ -208,50 +400,22 @@ if {$route_edits} {
   set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 $trim_masters]
   utl::report "ECO: $trimmed SRAM tap buffers resized"
 
-  # The scan enable's nets are repaired too, with the case analysis of the
-  # functional mode lifted: that mode holds scan_en at 0 and would hide
-  # their slew. The 20% margin is that of global routing.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 20
-  utl::report "ECO: [sta::max_slew_violation_count] slew violations after the slew repair"
+  # ---------------------------------------------------------------------
+  # Slew
+  # ---------------------------------------------------------------------
 
-  # The resizer judges slew on its own wire estimate, and on route-4's
-  # database it left a BUFx10 net of 67 OA211 inputs at 382 ps on the
-  # extracted wires. The routing that follows can also take a net near
-  # the limit over it. On every net with at least two loads within 10% of
-  # the 320 ps input limit, those loads get a buffer of their own, placed
-  # at their centre.
-  set slew_limit  320.0
-  set slew_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_$vt]
-  set slew_buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    set loads {}
-    set x 0.0
-    set y 0.0
-    foreach iterm [$net getITerms] {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[$iterm isOutputSignal]} {
-        set driver $pin
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew < 0.9 * $slew_limit} continue
-      lappend loads $pin
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + [um $load_x]}]
-      set y [expr {$y + [um $load_y]}]
-    }
-    set count [llength $loads]
-    if {$count < 2 || $driver eq "" || [sta::is_clock $driver]} continue
-    insert_buffer -load_pins $loads -buffer_cell [$slew_master getName] \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name eco_slew -net_name eco_slew_net
-    incr slew_buffers
-  }
+  # Loads within 20% of the limit on the extracted wires, the margin that
+  # global routing's repair keeps, get a buffer of their own. The
+  # resizer's repair_design served here up to route-10, but it judges the
+  # nets that it makes without wires (see place_and_guide), and on
+  # route-4's and route-10's layouts it left a net at 382 and 327.3 ps on
+  # the extracted wires. The scan enable's nets are judged too, with the
+  # case analysis of the functional mode lifted: that mode holds scan_en
+  # at 0 and would hide their slew.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set slew_buffers [split_slow_loads [slow_loads 0.8]]
   scan_shift 0
-  utl::report "ECO: $slew_buffers buffers for loads near the slew limit, [sta::max_slew_violation_count] slew violations left"
+  utl::report "ECO: $slew_buffers buffers for loads within 20% of the slew limit"
 
   # ---------------------------------------------------------------------
   # Hold buffers
@@ -298,102 +462,46 @@ if {$route_edits} {
   }
   utl::report "ECO: $inserted hold buffers, [llength $skipped] endpoints without setup slack for one"
 
+  summary "After the edits, new nets without wires"
+
   # ---------------------------------------------------------------------
   # Legalization and routing
   # ---------------------------------------------------------------------
 
-  # The cells added or resized since the swaps, and their nets. A cell
-  # that disappeared would leave wires to a pin that no longer exists, so
-  # none may.
-  set changed_cells {}
-  set changed_nets {}
-  set names_after {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lappend names_after $name
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [$inst getMaster]} continue
-    lappend changed_cells $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend changed_nets $net
-      }
-    }
-  }
-  set names_after [lsort $names_after]
-  foreach name [dict keys $cells_before] {
-    if {[lsearch -sorted $names_after $name] < 0} {
-      error "The ECO removed cell $name"
-    }
-  }
-  utl::report "ECO: [llength $changed_cells] cells added or resized, [llength [lsort -unique $changed_nets]] nets changed"
-
-  summary "After the edits, new nets estimated"
-
-  # Only those cells move: every other cell is held where it stands.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_cells $inst] < 0} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # The nets whose pins changed get new guides from the global router's
-  # incremental mode; then every wire goes and the block is routed again.
-  global_route -end_incremental
+  set changed_cells [place_and_guide $cells_before]
+  summary "After the edits, every net on its global route"
   if {[llength $changed_cells]} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    utl::report "ECO: wires of $destroyed nets destroyed, global routes kept as guides"
-    # The router can stop on a pin without an access point (DRT-1231), also
-    # on a net that was not touched. That net loses its wires too and the
-    # router runs again.
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} break
-      if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-        error "Detailed routing failed: $message"
-      }
-      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-      utl::report "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    if {$failed} {
-      error "Detailed routing failed after $attempt attempts"
-    }
-    if {![design_is_routed]} {
-      error "Unrouted nets remain after the ECO"
-    }
+    route_all $reports/5_3_eco_drc.rpt
   }
 } else {
   utl::report "ECO: threshold swaps only; no cell added, no net routed again"
 }
-global_connect
-save_stage 5_3_eco
 
 # Timing after the ECO, on parasitics extracted once the database is saved
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-read_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
+save_and_extract
 set after [summary "After the ECO"]
+
+# Routing can take a net near the limit over it. Loads within 2% of the
+# limit on the extraction start a second round: every load within 10% of
+# it gets a buffer, on these wires, and the block is routed again.
+if {$route_edits} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set near [slow_loads 0.98]
+  if {[dict size $near]} {
+    utl::report "ECO: loads of [dict size $near] nets within 2% of the slew limit after routing; a second round"
+    global_route -start_incremental
+    set cells_before [cell_masters]
+    set slew_buffers [split_slow_loads [slow_loads 0.9]]
+    scan_shift 0
+    utl::report "ECO: $slew_buffers buffers for loads within 10% of the slew limit"
+    place_and_guide $cells_before
+    route_all $reports/5_3_eco_drc.rpt
+    save_and_extract
+    set after [summary "After the second round"]
+  }
+  scan_shift 0
+}
 
 report_tns
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_setup_paths.rpt

@@ -21,11 +21,13 @@ set results $::env(RESULTS_DIR)
 # saved after it lost 9 wires against its GDS.
 # A swap is taken back if it costs hold, worst slack or total negative
 # slack: a faster flavour's larger input can slow a shared driver. Route-7's ECO left -6.6 ps on
-# six accumulator endpoints after its reroute.
+# six accumulator endpoints after its reroute. The larger input also
+# loads its net, so a swap that adds a slew violation is taken back too.
 proc worst_ps {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 set hold_before [worst_ps min]
+set slew_before [sta::max_slew_violation_count]
 set final_swaps 0
 for {set pass 0} {$pass < 4 && [worst_ps max] < 0.0} {incr pass} {
   set cells {}
@@ -45,7 +47,8 @@ for {set pass 0} {$pass < 4 && [worst_ps max] < 0.0} {incr pass} {
     set total_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     if {![swap_faster $inst]} continue
     if {[worst_ps min] < min(0.0, $hold_before) || [worst_ps max] < $worst_before
-        || [sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $total_before} {
+        || [sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $total_before
+        || [sta::max_slew_violation_count] > $slew_before} {
       $inst swapMaster $master
       continue
     }
