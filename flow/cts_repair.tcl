@@ -131,6 +131,15 @@ estimate_parasitics -placement
 utl::report "Useful skew: $kept of [llength $skew_buffers] input register groups clocked later"
 
 # ---------------------------------------------------------------------
+# Scan chain order
+# ---------------------------------------------------------------------
+
+# Now that every leaf net stands, ahead of hold repair (scan_order.tcl)
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::order_chains
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
 
