@@ -898,6 +898,16 @@ east. Within a stripe the chain runs through the flops of each clock gate
 in turn, since subtrees of different gates can stand 175 ps apart and each
 step between them needs hold buffers.
 
+Once the tree is built, and before its hold repair, each chain is ordered
+again within itself: its steps are grouped by the clock nets above each
+flop (grandparent, parent and leaf net, each in the order in which the
+chain first reaches it), so that a step leaves a leaf net only where the
+chain moves on, and then to a sibling leaf where it can. A chain keeps its
+flops, its ports and the buffers at either end, and a synchronizer's two
+stages stay together in their order. On route-10's tree this took the
+steps between leaf nets from 5,104 to 2,044 and the hold cells after the
+tree repair from 5,002 to 3,486 (trial recorded in ``runs/route-11.rst``).
+
 14. Targets
 ===========
 
