@@ -16,12 +16,13 @@ clock, power and time the block from its hand-off views. Port behaviour and
 registers are given in Lirone-HFE ports and registers, and section numbers
 below refer to the specification (Lirone-HFE halo fold and unfold engine).
 
-The views and every figure in these notes come from release 1.0 (commit
-71814f3), whose layout is run route-9 (commit c450b78, the same RTL and
+The views and every figure in these notes come from release 1.1 (commit
+11a66c1), whose layout is run route-11 (commit d9e68da, the same RTL and
 flow), and whose final database and sign-off output the views were built
-from. Its sign-off passed every check. One open item of the project's own
-checks reaches the chip, the unknown ``blk_done_valid`` of a four-state
-simulation after reset (section 4.2).
+from. Its sign-off and every project's own check passed. Release 1.0
+(commit 71814f3, layout route-9) carried an unknown ``blk_done_valid`` in
+a four-state simulation after reset, which release 1.1 no longer has
+(section 4.2).
 Each table names its run, so a later run replaces the tables as they
 stand.
 
@@ -34,7 +35,7 @@ stand.
 ``make views`` writes the views into ``build/views`` from the final database
 and the outputs of ``make signoff-run`` and ``make power-runs``. ``make
 views-check`` first shows a spoiled copy of the views failing, then reads
-each view back with the tool that uses it. On the views of release 1.0 it
+each view back with the tool that uses it. On the views of release 1.1 it
 passed, with the same 1,159 ports in the netlist, the abstract and the three
 timing models. The files and their readers are listed below.
 
@@ -90,8 +91,8 @@ register nearest the mean clock arrival at all three corners.
 =======  ==============================================================
 Clock    Reference pin in ``hfe.sdc``
 =======  ==============================================================
-clk      ``u_solver.rsp_data_q[3][203]$_DFFE_PP_/CLK``
-pclk     ``u_regs.apb_prdata[6]$_DFFE_PP_/CLK``
+clk      ``u_solver.rsp_data_q[2][179]$_DFFE_PP_/CLK``
+pclk     ``u_regs.apb_prdata[28]$_DFFE_PP_/CLK``
 =======  ==============================================================
 
 The three SPEF files are identical, because the kit's extraction rules hold
@@ -129,8 +130,8 @@ listed below, with the pin capacitance from the timing models.
 =======  =====================  =============  =============  =============  ===========
 Clock    Period                 SS (fF)        TT (fF)        FF (fF)        Run
 =======  =====================  =============  =============  =============  ===========
-clk      909 ps (1.1 GHz)       17.60          17.96          18.51          release 1.0
-pclk     10 ns (100 MHz)        6.65           7.01           7.56           release 1.0
+clk      909 ps (1.1 GHz)       15.29          15.65          16.20          release 1.1
+pclk     10 ns (100 MHz)        8.04           8.40           8.95           release 1.1
 =======  =====================  =============  =============  =============  ===========
 
 The insertion delay of each clock from its pin is listed below for the
@@ -147,12 +148,12 @@ the way the sign-off measures it.
 Clock    Corner  Earliest sink    Latest sink      Register mean    Run
                  (ps)             (ps)             (ps)
 =======  ======  ===============  ===============  ===============  ===========
-clk      SS      251.1            447.4            401.5            release 1.0
-clk      TT      193.2            342.0            304.5            release 1.0
-clk      FF      160.1            281.5            249.0            release 1.0
-pclk     SS      87.8             98.4             93.3             release 1.0
-pclk     TT      66.2             74.4             70.1             release 1.0
-pclk     FF      54.0             60.9             57.2             release 1.0
+clk      SS      243.2            418.7            384.9            release 1.1
+clk      TT      185.1            316.9            290.6            release 1.1
+clk      FF      152.4            258.9            236.5            release 1.1
+pclk     SS      92.2             102.9            97.3             release 1.1
+pclk     TT      69.9             78.5             73.8             release 1.1
+pclk     FF      57.3             64.9             60.6             release 1.1
 =======  ======  ===============  ===============  ===============  ===========
 
 The chip's tree should treat the ``clk`` and ``pclk`` pins as sinks whose
@@ -163,7 +164,7 @@ earliest and latest sink lies inside the block and is signed off there. For
 synchronizer, and the SRAM clock pins come next; both lead the registers
 on purpose (section 12.3). ``hfe.sdc`` keeps a ``BUFx4`` driver
 ahead of the pin, as the sign-off does, which puts its mean and reference
-later (437.5 ps for ``clk`` at SS in the release's sign-off).
+later (419.8 ps for ``clk`` at SS in the release's sign-off).
 
 4.2 Resets
 ----------
@@ -191,20 +192,13 @@ the network interface that drives ``net_in`` together with the core, or
 have it restart the packet it was sending. While ``scan_mode`` is high the
 reset synchronizers hold both resets inactive.
 
-In a four-state gate-level simulation of ``hfe.v``, ``blk_done_valid``
-reads unknown after the core reset. The unknown starts at
-``u_accum.u_retire.tok_block``, seven load-enabled bits that the reset
-does not clear, and reaches the output through the enable of a tracker
-clock gate. With those bits forced to 0 the output is known and low on
-every edge after the reset. A chip-level simulation of the netlist should
-force them the same way. Whether another power-up value of those bits can
-raise ``blk_done_valid`` after the reset was not simulated.
-
-From commit 9b031bf on, ``tok_block`` resets to 0 with the core
-(specification 7.1.5). The four-state reset simulation of that RTL's
-final netlist, run route-10, finds every control output known on every
-``clk`` edge after the reset, with no bit forced. Release 1.0's views do not carry the
-change.
+``u_accum.u_retire.tok_block`` resets to 0 with the core (specification
+7.1.5). The four-state reset simulation of the release's final netlist
+finds every control output known on every ``clk`` edge after the reset,
+with no bit forced. Release 1.0's views lack that reset: there
+``blk_done_valid`` reads unknown after the reset in a four-state
+simulation, and a chip-level simulation of those views has to force the
+seven bits of ``tok_block`` to 0.
 
 5. Port timing
 ==============
@@ -246,31 +240,32 @@ For the chip this means the following.
   after the reference edge, and its outputs change no earlier than that
   edge. The chip's own hold at its capturing registers rests on the
   clock-to-output arcs of the timing models.
-* Release 1.0 meets every budget at every corner. The least margin is on
-  the solver response data, whose worst bit (``sol_rsp_data[255]``)
-  leaves the block 3.0 ps inside its 500 ps at SS.
+* Release 1.1 meets every budget at every corner. The least margin is on
+  the solver response data, whose worst bit (``sol_rsp_data[102]``)
+  leaves the block 1.4 ps inside its 500 ps at SS.
 
 6. Scan
 =======
 
 The block has full scan with mux-D scan flops. Only the reset synchronizers
-are outside the chains. The chains of release 1.0 are listed below.
+are outside the chains. The chains of release 1.1 are listed below; within
+each chain the flops follow the clock tree (specification section 13).
 
 =======  ================================  =======  ============  ===========
 Chain    Ports                             Clock    Flops         Run
 =======  ================================  =======  ============  ===========
-0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.0
-1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.0
-8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.0
-Total                                               12,223        release 1.0
+0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.1
+1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.1
+8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.1
+Total                                               12,223        release 1.1
 =======  ================================  =======  ============  ===========
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` holds
 the reset synchronizers inactive. Both are held low in functional
 operation. Shift runs with both high and both clocks at 100 MHz (10 ns),
 with half a period (5 ns) outside the block on every port. A full load
-takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.0 shift setup has
-4.50 ns of slack at SS, and the shift of every bit through all nine chains
+takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.1 shift setup has
+4.51 ns of slack at SS, and the shift of every bit through all nine chains
 passed in simulation of the final netlist. Capture, with ``scan_mode`` high
 and ``scan_en`` low, is not one of the timed modes.
 
@@ -293,10 +288,10 @@ listed below in um from the block's south-west corner.
 ==========  =========  =========  =========  =========  ===========
 y (um)      x 36.24    x 86.24    x 136.24   x 186.24   Run
 ==========  =========  =========  =========  =========  ===========
-181.11      VSS        VDD        VSS        VDD        release 1.0
-131.11      VDD        VSS        VDD        VSS        release 1.0
-81.11       VSS        VDD        VSS        VDD        release 1.0
-31.11       VDD        VSS        VDD        VSS        release 1.0
+181.11      VSS        VDD        VSS        VDD        release 1.1
+131.11      VDD        VSS        VDD        VSS        release 1.1
+81.11       VSS        VDD        VSS        VDD        release 1.1
+31.11       VDD        VSS        VDD        VSS        release 1.1
 ==========  =========  =========  =========  =========  ===========
 
 The IR figures of section 7.2 hold for these positions. A chip bump grid
@@ -312,13 +307,13 @@ budget. The analysis feeds the grid at the bump pads, so the drop in the
 bumps, the package and the chip's supply network above M9 lies outside this
 share. Drop is linear in current, so the sign-off limit at full load is
 3 / 1.25 = 2.4%, or 16.8 mV of the 0.7 V typical supply. The static drop of
-release 1.0 at its full-load power (section 7.3) is listed below.
+release 1.1 at its full-load power (section 7.3) is listed below.
 
 =====  ==================  ===========  ====================  ===========  ===========
 Rail   At full load        Limit        At 1.25 times         Share        Run
 =====  ==================  ===========  ====================  ===========  ===========
-VDD    2.244%              2.4%         2.80%                 3%           release 1.0
-VSS    2.052%              2.4%         2.56%                 3%           release 1.0
+VDD    2.217%              2.4%         2.77%                 3%           release 1.1
+VSS    2.124%              2.4%         2.65%                 3%           release 1.1
 =====  ==================  ===========  ====================  ===========  ===========
 
 7.3 Power
@@ -326,15 +321,15 @@ VSS    2.052%              2.4%         2.56%                 3%           relea
 
 ``power.txt`` and the three JSON reports give the block's power for three
 loads at the typical corner, each from a gate-level bench run on the final
-netlist with extracted parasitics. The figures of release 1.0 are listed below.
+netlist with extracted parasitics. The figures of release 1.1 are listed below.
 
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 Load      Bench run          Total (mW)  SRAM (mW)   Cells (mW)  Clock (mW)  Leakage     Run
                                                                              (mW)
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
-Idle      ``test=quarter``   29.40       27.55       1.85        0.81        1.65        release 1.0
-Quarter   ``test=quarter``   68.54       57.27       11.27       4.28        1.64        release 1.0
-Full      ``test=workload``  87.57       57.56       30.00       7.59        1.64        release 1.0
+Idle      ``test=quarter``   29.40       27.55       1.85        0.82        1.68        release 1.1
+Quarter   ``test=quarter``   68.61       57.26       11.35       4.35        1.66        release 1.1
+Full      ``test=workload``  87.87       57.53       30.34       7.72        1.65        release 1.1
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 
 8. Estimates

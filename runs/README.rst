@@ -47,6 +47,8 @@ route-8       cb257c4     GDS, sign-off    -11.2     -11       +1.5      0      
 route-9       c450b78     GDS, sign-off    +3.0      0         +5.5      0           0        27,003
 release-1.0   c450b78     sign-off         +3.0      0         +5.5      0           0        27,003
 route-10      9b031bf     GDS, sign-off    +1.7      0         +5.8      0           0        27,051
+route-11      9b031bf     GDS, sign-off    +1.4      0         +5.5      0           0        26,902
+release-1.1   9b031bf     sign-off         +1.4      0         +5.5      0           0        26,902
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -60,10 +62,15 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``route-6.rst``, ``trial-q.rst``, ``cts-2.rst`` (with trials T2 to T4),
 ``corr-1.rst``, ``hold-1.rst``, ``route-7.rst``, ``power-1.rst``
 (its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``,
-``release-1.0.rst`` and ``route-10.rst``. Release 1.0 is commit 71814f3 on route-9's
-layout; its row is the sign-off of that commit on route-9's database.
+``release-1.0.rst``, ``route-10.rst``, ``route-11.rst`` and ``release-1.1.rst``.
+Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
+of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
+route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
+sign-off of that commit on route-11's database.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
-on slew at FF, which its row does not show (``route-10.rst``). Runs ir-1 and eco-1 worked on route-1's
+on slew at FF, which its row does not show (``route-10.rst``); route-11's
+fails only on the two pending rows for that slew, which then had nothing
+failing under them (``route-11.rst``). Runs ir-1 and eco-1 worked on route-1's
 final and routed databases; their figures are those databases' before
 any change. Run route-2 ended after its tree repair stage, which it reached twice
 (the second time without the port-register moves); its figures are those
