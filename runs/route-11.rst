@@ -198,9 +198,32 @@ steps between leaf nets from 5,104 to 2,044 with 569 buffered (route-10:
 are not: the port inputs follow the useful skew given to the input
 registers (specification 12.3), the register pairs the skew between
 subtrees, and the register-to-SRAM class grew again (1,043 to 1,143) and
-was not traced path by path. 1,129 cells serve no path that would miss
-hold without them but lie under the 15 ps margin of the tree repair's
-hold passes.
+was traced only by macro, below. 1,129 cells serve no path that would
+miss hold without them but lie under the 15 ps margin of the tree
+repair's hold passes.
+
+The register-to-SRAM cells by macro, with the macro's clock lead at FF
+(``make sram-lead``) and, in brackets, the cells that serve a path that
+would miss hold without them:
+
+==============  ==============  ==============  ==============  ==============
+Macro           Route-10 FF     Route-10        Route-11 FF     Route-11
+                lead (ps)       cells           lead (ps)       cells
+==============  ==============  ==============  ==============  ==============
+``u_grid.g0``   39.1            123 (2)         16.2            151 (131)
+``u_grid.g2``   31.2            247 (234)       30.7            247 (234)
+``u_grid.g4``   31.2            128 (55)        30.1            128 (72)
+``u_grid.g3``   29.4            58 (0)          30.1            57 (0)
+other eight     31.9 to 47.8    487 (0)         33.4 to 50.1    560 (0)
+==============  ==============  ==============  ==============  ==============
+
+Every cell that serves a hold path sits at a macro whose FF lead is
+31 ps or less (though ``u_grid.g3``, at 30 ps, has none), and ``u_grid.g0``'s rose from 2 to 131 as its FF lead fell from
+39.1 to 16.2 ps (its SS lead from 90.9 to 67.4 ps). The lead is aimed at
+SS only (specification 12.3); at FF a macro clocked little ahead of its
+registers needs delay on its inputs for its hold time. A floor on the FF
+lead in the tap stage and the ECO's trim would answer this class at its
+cause; it changes the clock plan and was not tried.
 
 7. Own checks
 =============
