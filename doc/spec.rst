@@ -798,21 +798,36 @@ The tree is built to these budgets as follows.
 ============================  ===============================================================
 Level                         Structure
 ============================  ===============================================================
-Trunk                         a ``BUFx12f`` at the ``clk`` pin, one M6 and M7 run to the centre,
-                              one buffer there driving the root level
+Trunk                         a ``BUFx12f`` at the ``clk`` pin, one wire to the centre, and a
+                              ``BUFx16f`` there that drives the root level
 Root level                    the five unit gates (``ICGx4``, LVT) in a row at the centre, and
-                              beside them the port branch's head, a gate of the same type that
-                              is always enabled; the flops behind it do not count as gated
+                              beside them the port branch's head, a ``BUFx12f``
+Root balance                  the tree builder's delay buffers between the ``BUFx16f`` and a
+                              unit gate or the head, and no other cell
 Unit and port branches        one tree each, from the tree builder
 Group gates                   synthesis's gates and the solver capture gate, ``ICGx2`` (LVT)
 Leaves                        clusters of about 20 registers
 ============================  ===============================================================
 
-The port branch is matched to the unit branches by having the same cell
-depth, not by a chain of delay buffers. Route-6's port branch ran through a
-chain of ``BUFx12f`` delay buffers (about 270 ps), which draws power at
+The head of the port branch is a buffer rather than a clock gate held
+open. OpenSTA passes no rising edge through a clock gate whose enable is
+tied high, so the port registers would be left untimed in every flow
+stage, and they carry the tightest paths of the block. The tree builder
+gives the root level a tree of its own (a root buffer and one level of
+H-tree buffers, about 38 ps at SS) although its six sinks stand within
+10 um of the ``BUFx16f``. The flow takes those buffers out and keeps the
+delay buffers, which even out the depth of the unit branches: the ingress
+and unfold trees are shallower than the accumulator's, and their gates
+are reached later.
+
+The port branch is matched to the unit branches by its own tree and by
+the group gates that hang on it (the solver capture gate and synthesis's
+ungated gates), not by one long chain. Route-6's port branch ran through
+a chain of ``BUFx12f`` delay buffers (about 270 ps), which draws power at
 every load, and its tree held 3,675 buffers and 222 gates for 12,241
-sinks.
+sinks. The tree builder still adds delay buffers to the port branch (17
+on the placement of trial cts-3), because the port registers' own tree is
+shallower than a gated branch.
 
 The five unit gates stand in a row at the core's centre and are the first
 level of the tree. The tree below them is built with the wire RC of M5,

@@ -72,6 +72,58 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------
+# Trunk and port branch head
+# ---------------------------------------------------------------------
+
+# Specification 12.3: a buffer at the clk pin drives one wire to the
+# centre, where one buffer drives the root level, the five unit gates and
+# the port branch's head. Every other sink of clk (ungated registers, the
+# solver capture gate and synthesis's ungated gates) moves behind the
+# head. The head is a buffer: OpenSTA passes no rising edge through a
+# clock gate whose enable is held at 1, which would leave the branch
+# untimed in the flow.
+set clk_net [$block findNet clk]
+set bterm   [lindex [$clk_net getBTerms] 0]
+lassign [$bterm getFirstPinLocation] found pin_x pin_y
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+set root_master  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+set head_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+
+proc clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc clock_buffer {block master name in out x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $in
+  [$inst findITerm Y] connect $out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set sinks [$clk_net getITerms]
+set trunk_net [clock_net $block clk_trunk]
+set root_net  [clock_net $block clk_root]
+set port_net  [clock_net $block clk_port]
+foreach iterm $sinks {
+  if {[$iterm getInst] in $root_gates} {
+    $iterm connect $root_net
+  } else {
+    $iterm connect $port_net
+  }
+}
+set core_top [$core yMax]
+clock_buffer $block $trunk_master clk_trunk_pin $clk_net $trunk_net \
+    [expr {$pin_x - [dbu 1.0]}] [expr {$core_top - [dbu 2.16]}]
+clock_buffer $block $root_master clk_trunk_root $trunk_net $root_net \
+    [expr {$centre_x - [dbu 1.0]}] [expr {$centre_y + $gate_pitch}]
+clock_buffer $block $head_master clk_port_head $root_net $port_net \
+    [expr {$centre_x + 3 * $gate_pitch}] $centre_y
+detailed_placement
+
+# ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------
 
@@ -84,6 +136,48 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets \
     -dont_use_dummy_load
+
+# The tree builder gives clk_root a tree of its own (a root buffer and a
+# level of H-tree buffers, about 38 ps at SS), although its six sinks
+# stand within 10 um of the trunk's buffer. Its tree buffers are taken
+# out; its delay buffers, which balance the branches, stay.
+proc bypass_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+set tree_buffers {}
+set root_level [concat $root_gates [$block findInst clk_port_head]]
+set nets [list $root_net]
+set bypassed 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst in $root_level} continue
+      if {![[$inst getMaster] isCoreAutoPlaceable] || [$inst findITerm Y] eq "NULL"} {
+        error "Unexpected cell [$inst getName] on clk_root's tree"
+      }
+      lappend next [[$inst findITerm Y] getNet]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers $inst
+      }
+    }
+  }
+  set nets $next
+}
+foreach inst $tree_buffers {
+  bypass_buffer $inst
+  incr bypassed
+}
+utl::report "clk_root: $bypassed tree buffers taken out"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
