@@ -548,3 +548,93 @@ the gate; hold of the enable at FF (about 60 ps even at a zero minimum
 input delay); sections 7.1.6, 9 and 13, which need no change. The review
 also asked section 9 to say whether valid may fall before it is accepted;
 the interface follows section 2, which does not require it to stay high.
+
+7. Review of the clock trunk and port branch head
+=================================================
+
+Section 12.3 changed in three points before the trunk was first built in a
+full run. The port branch's head is a ``BUFx12f`` rather than an ``ICGx4``
+held open, the tree builder's buffers between the centre ``BUFx16f`` and
+the root level are taken out while its delay buffers stay, and the trunk is
+one wire from a ``BUFx12f`` at the ``clk`` pin to that ``BUFx16f``. The
+change was reviewed with only the requirements, the changed specification
+and the figures of trial cts-3 at placement, before the leaf balance. The
+findings and their dispositions follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-42
+     - The head is a buffer because the timer passes no edge through a
+       clock gate whose enable is held at 1. In scan shift ``scan_en``
+       holds every gate's test enable at 1 in the same way, so the flops
+       behind gates could lose their clock in shift and hold in shift go
+       unchecked.
+     - High
+     - None needed. The flow's shift mode sets the case value on the
+       flops' scan enables and leaves ``scan_en`` free for this reason
+       (route-5 had 11,596 of 12,223 scan inputs untimed with it held).
+       The sign-off timer times the shift mode with its own constants.
+     - Tree repair hold passes in shift, sign-off hold in ``shift``
+   * - DR-43
+     - Before the leaf balance the port branch spans 378 to 447 ps against
+       a register mean of 399.0 ps, so its latest registers stand 47.6 ps
+       after the mean, beyond the 25 ps budget and the 45.45 ps limit.
+     - High
+     - The leaf balance brings them in. After the tree repair of cts-3 the
+       port registers lie -12.3 to +24.8 ps from the mean at SS and -1.5
+       to +23.9 ps at FF (midway between early and late arrival); at
+       global routing +33.4 ps at SS.
+     - Tree report of each stage, sign-off port register skew
+   * - DR-44
+     - Four delay buffers put the ingress gate's edge at 193.2 ps, so every
+       ingress register arrives 10 to 30 ps after the mean, and no leaf
+       balance rule would take a root delay buffer out.
+     - Medium
+     - The removal rule does reach the root chains. After the balance of
+       cts-3 the ingress gate sees its edge at 176.5 ps, one delay buffer
+       earlier, and the ingress branch mean is 426.6 ps against 422.9 ps
+       for all registers.
+     - Tree report, branch means in the trial record
+   * - DR-45
+     - Insertion is 399 ps at SS and 237 ps at FF against 300 and about
+       180 ps, so two registers at the mean share only the 85 ps trunk
+       and lose 31 ps at SS and 19 ps at FF to OCV, not 23 and 14 ps.
+     - Medium
+     - Open. The budgets of section 12.3 stay the target; the run records
+       give the built tree's figures, and the solver input and the capture
+       gate's enable are timed by sign-off with them.
+     - Sign-off setup at SS on the solver ports, run records
+   * - DR-46
+     - Section 12.3 gives the core reset about twenty levels of logic into
+       the unit gates' enables, but with the gates' clock pins 206 to
+       313 ps ahead of the register mean only about 12 levels fit, and
+       about 18 into the pipeline registers.
+     - Medium
+     - The level count is an estimate and is no longer stated; the reset
+       release paths are timed in every stage and by sign-off from the
+       synchronizer's tap on the port branch.
+     - Sign-off setup from ``u_clocks.u_sync_core``, reset simulation
+   * - DR-47
+     - The port branch holds 17 ``BUFx12f`` delay buffers, more than the
+       roughly 11 of route-6's chain that the plan set out to remove. They
+       are ungated and cost about 0.15 mW in every window.
+     - Low
+     - Stated in section 12.3 with the count. Their power falls in the
+       idle and quarter-rate windows of the full run.
+     - Power windows of the run record
+
+Cases worked that held: the idle and quarter-rate budgets with the 27
+ungated delay buffers (about 0.24 mW together at about 9 uW each, 6.9% idle
+and 38.1% quarter-rate on release 1.0's figures); the common trunk of about
+85 ps against at least 70 ps; the share of flops behind gates; the head's
+delay against an ``ICGx4``'s, which the balance absorbs; scan shift and
+capture with a buffer head; the reset synchronizer's tap on the port
+branch and the minimum reset length; setup of the unit gates' enables and
+of register pairs between units.

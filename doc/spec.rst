@@ -893,10 +893,11 @@ RVT) as well as its buffers. An ``HB4xp67`` gives about 38 ps at FF for
 every load. The platform bars these cells, and they are freed for the hold
 repair alone, so that no setup repair picks them.
 
-The core reset passes through about twenty levels of logic into the
-pipeline registers and the enables of the unit gates, whose clock pins lead
-their registers by the depth of the tree below them. Launching the reset
-early gives those paths that time back. The short reset paths get hold
+The core reset passes through several levels of logic into the pipeline
+registers and the enables of the unit gates, whose clock pins lead their
+registers by the depth of the tree below them (about 200 to 310 ps at SS on
+trial cts-3). Launching the reset early gives those paths time back. They
+are timed in every stage and by sign-off. The short reset paths get hold
 buffers instead.
 
 13. Test
