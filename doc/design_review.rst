@@ -590,7 +590,9 @@ findings and their dispositions follow.
      - The leaf balance brings them in. After the tree repair of cts-3 the
        port registers lie -12.3 to +24.8 ps from the mean at SS and -1.5
        to +23.9 ps at FF (midway between early and late arrival); at
-       global routing +33.4 ps at SS.
+       global routing +33.4 ps at SS. Route-12's sign-off reads 29.0 ps
+       at SS, 27.4 ps at TT and FF, against the 45.45 ps limit; the
+       25 ps budget is exceeded and is listed as open.
      - Tree report of each stage, sign-off port register skew
    * - DR-44
      - Four delay buffers put the ingress gate's edge at 193.2 ps, so every
@@ -627,7 +629,9 @@ findings and their dispositions follow.
        are ungated and cost about 0.15 mW in every window.
      - Low
      - Stated in section 12.3 with the count. Their power falls in the
-       idle and quarter-rate windows of the full run.
+       idle and quarter-rate windows of the full run: on route-12 the
+       idle standard-cell power is 1.54 mW (5.1%) against route-11's
+       1.85 mW, and the quarter-rate share 36.9% against 37.4%.
      - Power windows of the run record
 
 Cases worked that held: the idle and quarter-rate budgets with the 27
