@@ -128,10 +128,11 @@ Total                   1,380       29          2,197       3,606       3,774   
 
 Four of the cells are the ECO's (route-11: 107). 2,197 cells serve no
 path that would miss hold without them; 1,675 of those lie under the
-15 ps margin of the tree repair's hold passes. A trial of an 8 ps margin
-on route-12's clock taps (same placement and tree) took the hold cells at
-global routing from 3,602 to 1,725, with hold at +1.9 ps and setup at
--4.9 ps there; it was not routed in this run.
+15 ps margin of the tree repair's hold passes. Trial hold-2
+(``hold-2.rst``) repaired route-12's clock taps with an 8 ps margin: the
+hold cells at global routing fell from 3,602 to 1,725, and the routed
+block had 4 hold misses and 22 endpoints within the ECO's 5 ps margin,
+against 1 and 4 here.
 
 The SRAM clock leads (``make sram-lead``) are 69.9 to 88.8 ps at SS and
 20.7 to 44.5 ps at FF. ``u_grid.g0`` (20.7 ps) and ``u_grid.g2`` (21.0 ps)

@@ -64,7 +64,9 @@ hold cell classes of `make hold-report`, the scan hops are fixed at their
 cause (2,141 cells on route-10, 517 on route-12); the port inputs (785),
 register pairs (1,228) and register-to-SRAM paths (1,075) are not, and
 2,197 of the 3,606 cells serve no path that would miss hold without them,
-most of them placed by the tree repair's 15 ps margin. Setup at SS passes
+most of them placed by the tree repair's 15 ps margin (trial hold-2 halves
+the count with an 8 ps margin, `runs/hold-2.rst`, not yet taken to
+sign-off). Setup at SS passes
 by 1.8 ps at an input and an output of the solver port.
 
 ## Targets and results
