@@ -10,8 +10,10 @@ Trial cts-3 built the clock tree of commit cf7807e on route-11's placed
 database and took it through the clock taps, the tree repair and global
 routing with four threads. The placed database is the same file as
 route-11's and route-12's (equal checksums), and route-12's own tree
-stage wrote the same database as the trial, so its stages up to global
-routing are cts-3's. Arrivals are late clock arrivals at SS on the
+and clock tap stages wrote the same databases as the trial. From the
+tree repair on they differ: route-12's global routing read -6.1 ps of
+setup and +5.2 ps of hold against the trial's -3.5 and +5.9 ps
+(``route-12.rst``). Arrivals are late clock arrivals at SS on the
 placement estimate with M6 clock wire RC, as in the flow's tree reports.
 
 1. Change

@@ -28,10 +28,10 @@ Tree repair, hold cells                    3,465         1,717
 Tree repair, setup WNS (ps)                -0.37         -0.37
 Tree repair, hold WNS (ps)                 +9.44         +6.81
 Global routing, hold cells                 3,602         1,725
-Global routing, setup WNS (ps)             -3.54         -4.85
-Global routing, setup TNS (ps)             -5.8          -47.2
-Global routing, hold WNS (ps)              +5.92         +1.88
-Global routing, placed area (um2)          26,897        26,708
+Global routing, setup WNS (ps)             -6.06         -4.85
+Global routing, setup TNS (ps)             -25.0         -47.2
+Global routing, hold WNS (ps)              +5.24         +1.88
+Global routing, placed area (um2)          26,899        26,708
 Routed, before the ECO: hold endpoints     1             4
 under 0 ps, functional mode
 Routed, before the ECO: hold endpoints     4             22
@@ -42,8 +42,12 @@ Routed, before the ECO: setup TNS (ps)     -300.3        -389.6
 =========================================  ============  ============
 
 Half of the hold cells go, and the tree repair's own hold check at the
-estimate stays positive. Setup at global routing is 1.3 ps worse, with
-more endpoints failing by a little (TNS -47.2 ps). The trial was then
+estimate stays positive. Setup at global routing is -4.85 ps against
+route-12's -6.06 ps, with more endpoints failing by a little (TNS -47.2
+against -25.0 ps). The route-12 column gives route-12's own stage logs;
+this record first gave trial cts-3's global routing figures there
+(-3.54 ps, TNS -5.8 ps, hold +5.92 ps), which route-12 did not repeat
+(``route-12.rst`` section 1). The trial was then
 routed (with six threads, where the flow takes twelve, so its wires are
 not those that a flow run would draw) and extracted in the ECO's own
 extraction stage, and its hold and setup were read on that extraction at

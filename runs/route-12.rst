@@ -27,8 +27,11 @@ idle standard-cell power from 1.85 to 1.54 mW and the hold cells from
 1. Stages
 =========
 
-The stages up to global routing wrote the same databases as trial cts-3,
-whose record compares them with route-11's. Trials of the hold margin
+The tree and clock tap stages wrote the same databases as trial cts-3
+(equal checksums), whose record compares them with route-11's. The tree
+repair's database differs from the trial's although its log reads the
+same figures, and global routing then read -6.1 ps of setup and +5.2 ps
+of hold, against the trial's -3.5 and +5.9 ps. Trials of the hold margin
 ran beside the routing stages, so their minutes are longer than
 route-11's.
 
@@ -56,15 +59,15 @@ Stage                          Route-11 WNS / hold   Route-12 WNS / hold
                                (ps)                  (ps)
 =============================  ====================  ====================
 Tree repair (4_3)              -2.1 / +6.0           -0.4 / +9.4
-Global routing (5_1)           -16.9 / +0.8          -3.5 / +5.9
+Global routing (5_1)           -16.9 / +0.8          -6.1 / +5.2
 Routed, before the ECO         -43.3 / -1.8          -41.6 / -3.0
 ECO, routed and extracted      -5.9 / +5.5           -1.1 / +4.4
 Final stage                    +0.5 / +5.5           +0.6 / +4.1
 =============================  ====================  ====================
 
-The gain at global routing did not survive detailed routing: the routed
-block read -41.6 ps before the ECO, about as route-11's -43.3 ps, and
-the ECO's 131 threshold swaps brought it back.
+The gain of 10.8 ps at global routing did not survive detailed routing:
+the routed block read -41.6 ps before the ECO, about as route-11's
+-43.3 ps, and the ECO's 131 threshold swaps brought it back.
 
 2. Sign-off
 ===========
