@@ -53,6 +53,8 @@ cts-3         9b031bf     global routing   -3.5      -6        +5.9      0      
 route-12      9b031bf     GDS, sign-off    +1.8      0         +4.4      0           0        26,907
 release-1.2   9b031bf     sign-off         +1.8      0         +4.4      0           0        26,907
 hold-2        9b031bf     routed           -42.1     -390      -4.9      0           n/a      26,708
+cts-4 A       9b031bf     global routing   -9.6      -41       -0.2      0           n/a      26,671
+cts-4 C       9b031bf     global routing   -10.0     -20       -0.8      0           n/a      26,674
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -67,7 +69,8 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``corr-1.rst``, ``hold-1.rst``, ``route-7.rst``, ``power-1.rst``
 (its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``,
 ``release-1.0.rst``, ``route-10.rst``, ``route-11.rst``, ``release-1.1.rst``,
-``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst`` and ``hold-2.rst``.
+``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst`` and
+``cts-4.rst``.
 Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
 of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
 route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
@@ -77,6 +80,10 @@ row is the release bars' run on route-12's database. Trial cts-3 is the
 same commit's tree on route-11's placement, to global routing, and trial
 hold-2 route-12's clock taps with an 8 ps hold margin, routed but not
 taken through the ECO (its row is the routed block before the ECO).
+Trial cts-4 took route-12's tree through the clock taps and global
+routing with the leaf balance's added delay measured (variant A) and,
+in variant C, with the input registers of three SRAMs clocked later;
+neither went into the flow.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
 on slew at FF, which its row does not show (``route-10.rst``); route-11's
 fails only on the two pending rows for that slew, which then had nothing

@@ -1,0 +1,148 @@
+.. ===================================================================
+.. cts-4.rst    Leaf balance with a measured added delay, to global route
+.. ===================================================================
+
+==========================================================
+cts-4: the leaf balance's added delay, measured
+==========================================================
+
+Trial cts-4 took route-12's tree stage (``4_1_cts.odb``, the same file as
+route-12's and route-13's by checksum) through the clock taps, the tree
+repair and global routing with four threads, in three variants. All three
+carry the hold margin of 8 ps of route-13 (``hold-2.rst``), so their
+reference is trial hold-2, which took route-12's tap stage through the
+same two stages with that margin. None of the variants went into the
+flow.
+
+1. Cause
+========
+
+The leaf balance (``flow/clock_balance.tcl``, specification section 12.3)
+puts a ``BUFx4`` ahead of a tree buffer whose leaves are early, judged
+against an added delay of 15 ps. On route-12's tap stage its 1,043
+``BUFx4`` take 24.7 to 49.1 ps at SS (median 30.4 ps) on the same
+placement estimate that the balance times with. Each addition therefore
+overshoots by about 15 ps; the overshoot raises the register mean, which
+makes more leaves early, which brings more additions. Route-12's balance
+report shows it: the mean stood at 397.8 ps after the removals and rose
+by 1 to 5 ps in each of the fifteen rounds of additions, to 422.0 ps.
+
+2. Variants
+===========
+
+======  ====================================================================
+Name    Change to route-13's flow
+======  ====================================================================
+A       The added delay is measured: 30 ps in the first round (route-12's
+        median), then in each round the median delay at SS of the balance
+        buffers in place. The rules of the balance are otherwise unchanged.
+B       As A, with ``BUFx12f`` as the added buffer and 16 ps in the first
+        round (the tree builder's ``BUFx12f`` delay buffers take 14.5 to
+        19 ps in route-12's sign-off paths).
+C       As A, and where a macro's best tap leads its input registers by
+        less than 70 ps (corrected estimate), a ``BUFx4`` goes ahead of
+        each highest tree buffer whose leaf nets hold only registers that
+        drive that macro, so that those registers are clocked later.
+======  ====================================================================
+
+3. Results
+==========
+
+Figures at SS on the flow's own estimates; hold is the worst of SS and FF.
+The tap stage's SRAM leads are the corrected estimates of
+``4_2_clock_taps.rpt`` (section 12.3), those at global routing the
+figures of ``5_1_clock_tree.rpt``.
+
+=======================================  =========  ===========  ===========  ===========  ===========
+Figure (SS)                              Route-12   hold-2       A            B            C
+=======================================  =========  ===========  ===========  ===========  ===========
+Hold margin of the repairs (ps)          15         8            8            8            8
+Tap stage: delay buffers removed         24         24           18           24           18
+Tap stage: balance buffers added         1,043      1,043        9            20           9
+Tap stage: measured added delay (ps)     n/a        n/a          29.4-30.8    22.8         29.4-30.8
+Tap stage: register mean (ps)            422.0      422.0        398.0        400.5        398.0
+Tap stage: leaves from the mean (ps)     -23.5 to   -23.5 to     -21.5 to     -16.8 to     -21.5 to
+                                         +17.9      +17.9        +44.6        +42.1        +44.6
+Tap stage: SRAM lead, least (ps)         73.6 (g0)  73.6 (g0)    57.2 (g0)    57.2 (g0)    83.4 (g1)
+Tap stage: SRAM input lag buffers        n/a        n/a          n/a          n/a          19
+Tree repair: register mean (ps)          422.9      422.9        399.7        402.1        400.7
+Tree repair: setup WNS (ps)              -0.37      -0.37        -1.09        -0.76        -1.17
+Tree repair: setup TNS (ps)              -0.60      -0.37        -10.64       -2.89        -6.86
+Tree repair: hold WNS (ps)               +9.44      +6.81        +6.73        +6.44        -2.69
+Tree repair: hold cells                  3,465      1,717        2,284        2,384        2,147
+Tree repair: instances                   65,774     64,026       63,616       63,721       63,498
+Tree repair: input groups clocked later  18 of 67   18 of 67     64 of 66     64 of 66     64 of 66
+Global routing: register mean (ps)       444.3      434.6        413.9        424.2        423.0
+Global routing: setup WNS (ps)           -6.06      -4.85        -9.64        -28.64       -9.98
+Global routing: setup TNS (ps)           -25.0      -47.2        -41.0        -279.8       -20.3
+Global routing: hold WNS (ps)            +5.24      +1.88        -0.17        -2.16        -0.77
+Global routing: hold cells               3,602      1,725        2,289        2,391        2,308
+Global routing: port registers from      -9.4 to    -10.0 to     -14.0 to     -25.2 to     -15.1 to
+the mean (ps)                            +33.8      +33.8        +31.9        +32.9        +41.0
+Global routing: SRAM lead at SS (ps)     71.7 to    71.6 to      19.9 (g0)    64.6 to      72.2 to
+                                         104.3      106.0        to 90.1      104.8        118.0
+Global routing: SRAM lead at FF (ps)     20.0 to    21.3 to      -37.6 (g0)   12.6 to      26.5 to
+                                         54.7       56.6         to 40.3      54.3         60.4
+Global routing: placed area (um2)        26,899     26,708       26,671       26,682       26,674
+=======================================  =========  ===========  ===========  ===========  ===========
+
+On variant A's tap stage, 12,040 of the 12,175 registers of ``clk`` lie
+within 20 ps of the mean. The 76 later than 20 ps sit on 30 leaf nets,
+and the latest are single registers behind the clock slew stage's own
+``BUFx4`` (section 12.3), 20 to 45 ps after the mean. Ten registers lie
+more than 50 ps before it, among them the reset synchronizer's second
+stage, launched early on purpose (-143.8 ps).
+
+4. Reading
+==========
+
+Variant A does what the balance was meant to do: 9 buffers instead of
+1,043, and the register mean stays where the tree builder and the
+removals left it, 24 ps under route-12's at the tap stage and 21 ps under
+hold-2's at global routing. About 570 more hold cells than hold-2 come
+with the wider spread of the leaves, against 1,034 fewer clock buffers,
+which toggle at every edge of their branch.
+
+Two things stop it. The first is the SRAM clock lead. With the balance
+no longer lifting the whole block, the input registers of ``u_grid.g0``,
+``u_grid.g2`` and ``u_ingress.pb0`` sit near the mean, and no tap
+candidate within reach leads them by 70 ps: ``u_grid.g0`` had 57.2 ps
+corrected at the tap stage and 19.9 ps at SS (-37.6 ps at FF) at global
+routing. Route-12's leads of 60 to 100 ps at SS had come from the
+balance's overshoot, which had lifted those registers with the rest.
+The second is setup at global routing, 4.8 ps worse than hold-2's
+(-9.64 ps), at a clock gate enable (``u_accum.u_retire.tok_block[5]``)
+and the solver response outputs.
+
+Variant B's ``BUFx12f`` takes 22.8 ps rather than 16, and its global
+routing ends at -28.6 ps; it was not pursued.
+
+Variant C gives the three macros their lead (84.4 to 97.0 ps corrected at
+the tap stage, and every macro 72.2 to 118.0 ps at SS and 26.5 to 60.4 ps
+at FF at global routing), with 19 buffers. But the registers behind
+``u_ingress.pb0`` are the ingress port's input registers
+(``u_ingress.in_data_q``): clocked about 30 ps later, they missed hold
+from ``net_in_data`` by up to 2.7 ps at FF after the tree repair, whose
+hold pass could not mend them (RSZ-0064), and the latest port register
+moved to 41.0 ps from the mean at global routing, against the port skew
+budget of 25 ps and the sign-off limit of 45.45 ps. ``u_ingress.pb1`` came
+out at 118.0 ps, over the window.
+
+The tree repair's databases of route-13 and hold-2 differ in their bytes
+although both stages' logs read the same figures, and their global
+routings then differ by a few ps (route-13 -5.26 ps, TNS -84.0 ps, hold
++1.72 ps, against hold-2's -4.85, -47.2 and +1.88 ps, with the same 1,725
+hold cells); route-12 and trial cts-3 did the same. So figures of a trial
+from the tree repair on are not those of a full run of the same scripts.
+
+5. Open
+=======
+
+* The balance's added delay of 15 ps, which is wrong by a factor of two,
+  stays in the flow: fixing it alone takes the SRAM leads below the
+  specification's window.
+* A next trial: variant C with the port registers left out of the lag
+  (then ``u_ingress.pb0`` needs a tap nearer to it, or a lead under 70 ps
+  corrected that the extracted wires may still lift), reviewed as a
+  change to section 12.3 before any full run. The 45 registers behind the
+  clock slew buffers are the latest leaves of the block in every variant.
