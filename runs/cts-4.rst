@@ -8,7 +8,7 @@ cts-4: the leaf balance's added delay, measured
 
 Trial cts-4 took route-12's tree stage (``4_1_cts.odb``, the same file as
 route-12's and route-13's by checksum) through the clock taps, the tree
-repair and global routing with four threads, in three variants. All three
+repair and global routing with four threads, in four variants. All three
 carry the hold margin of 8 ps of route-13 (``hold-2.rst``), so their
 reference is trial hold-2, which took route-12's tap stage through the
 same two stages with that margin. None of the variants went into the
@@ -43,6 +43,8 @@ C       As A, and where a macro's best tap leads its input registers by
         less than 70 ps (corrected estimate), a ``BUFx4`` goes ahead of
         each highest tree buffer whose leaf nets hold only registers that
         drive that macro, so that those registers are clocked later.
+D       As C, with port registers left out of the lag: a tree buffer
+        whose leaves hold a port register gets no lag buffer.
 ======  ====================================================================
 
 3. Results
@@ -53,38 +55,38 @@ The tap stage's SRAM leads are the corrected estimates of
 ``4_2_clock_taps.rpt`` (section 12.3), those at global routing the
 figures of ``5_1_clock_tree.rpt``.
 
-=======================================  =========  ===========  ===========  ===========  ===========
-Figure (SS)                              Route-12   hold-2       A            B            C
-=======================================  =========  ===========  ===========  ===========  ===========
-Hold margin of the repairs (ps)          15         8            8            8            8
-Tap stage: delay buffers removed         24         24           18           24           18
-Tap stage: balance buffers added         1,043      1,043        9            20           9
-Tap stage: measured added delay (ps)     n/a        n/a          29.4-30.8    22.8         29.4-30.8
-Tap stage: register mean (ps)            422.0      422.0        398.0        400.5        398.0
-Tap stage: leaves from the mean (ps)     -23.5 to   -23.5 to     -21.5 to     -16.8 to     -21.5 to
-                                         +17.9      +17.9        +44.6        +42.1        +44.6
-Tap stage: SRAM lead, least (ps)         73.6 (g0)  73.6 (g0)    57.2 (g0)    57.2 (g0)    83.4 (g1)
-Tap stage: SRAM input lag buffers        n/a        n/a          n/a          n/a          19
-Tree repair: register mean (ps)          422.9      422.9        399.7        402.1        400.7
-Tree repair: setup WNS (ps)              -0.37      -0.37        -1.09        -0.76        -1.17
-Tree repair: setup TNS (ps)              -0.60      -0.37        -10.64       -2.89        -6.86
-Tree repair: hold WNS (ps)               +9.44      +6.81        +6.73        +6.44        -2.69
-Tree repair: hold cells                  3,465      1,717        2,284        2,384        2,147
-Tree repair: instances                   65,774     64,026       63,616       63,721       63,498
-Tree repair: input groups clocked later  18 of 67   18 of 67     64 of 66     64 of 66     64 of 66
-Global routing: register mean (ps)       444.3      434.6        413.9        424.2        423.0
-Global routing: setup WNS (ps)           -6.06      -4.85        -9.64        -28.64       -9.98
-Global routing: setup TNS (ps)           -25.0      -47.2        -41.0        -279.8       -20.3
-Global routing: hold WNS (ps)            +5.24      +1.88        -0.17        -2.16        -0.77
-Global routing: hold cells               3,602      1,725        2,289        2,391        2,308
-Global routing: port registers from      -9.4 to    -10.0 to     -14.0 to     -25.2 to     -15.1 to
-the mean (ps)                            +33.8      +33.8        +31.9        +32.9        +41.0
-Global routing: SRAM lead at SS (ps)     71.7 to    71.6 to      19.9 (g0)    64.6 to      72.2 to
-                                         104.3      106.0        to 90.1      104.8        118.0
-Global routing: SRAM lead at FF (ps)     20.0 to    21.3 to      -37.6 (g0)   12.6 to      26.5 to
-                                         54.7       56.6         to 40.3      54.3         60.4
-Global routing: placed area (um2)        26,899     26,708       26,671       26,682       26,674
-=======================================  =========  ===========  ===========  ===========  ===========
+=======================================  =========  =========  ==========  ==========  ==========  ==========
+Figure (SS)                              Route-12   hold-2     A           B           C           D
+=======================================  =========  =========  ==========  ==========  ==========  ==========
+Hold margin of the repairs (ps)          15         8          8           8           8           8
+Tap stage: delay buffers removed         24         24         18          24          18          18
+Tap stage: balance buffers added         1,043      1,043      9           20          9           9
+Tap stage: measured added delay (ps)     n/a        n/a        29.4-30.8   22.8        29.4-30.8   29.4-30.8
+Tap stage: register mean (ps)            422.0      422.0      398.0       400.5       398.0       398.0
+Tap stage: leaves from the mean (ps)     -23.5 to   -23.5 to   -21.5 to    -16.8 to    -21.5 to    -21.5 to
+                                         +17.9      +17.9      +44.6       +42.1       +44.6       +44.6
+Tap stage: SRAM lead, least (ps)         73.6 (g0)  73.6 (g0)  57.2 (g0)   57.2 (g0)   83.4 (g1)   63.3 (pb0)
+Tap stage: SRAM input lag buffers        n/a        n/a        n/a         n/a         19          7
+Tree repair: register mean (ps)          422.9      422.9      399.7       402.1       400.7       400.2
+Tree repair: setup WNS (ps)              -0.37      -0.37      -1.09       -0.76       -1.17       -1.09
+Tree repair: setup TNS (ps)              -0.60      -0.37      -10.64      -2.89       -6.86       -9.38
+Tree repair: hold WNS (ps)               +9.44      +6.81      +6.73       +6.44       -2.69       +7.30
+Tree repair: hold cells                  3,465      1,717      2,284       2,384       2,147       2,298
+Tree repair: instances                   65,774     64,026     63,616      63,721      63,498      63,636
+Tree repair: input groups clocked later  18 of 67   18 of 67   64 of 66    64 of 66    64 of 66    64 of 66
+Global routing: register mean (ps)       444.3      434.6      413.9       424.2       423.0       422.0
+Global routing: setup WNS (ps)           -6.06      -4.85      -9.64       -28.64      -9.98       -15.52
+Global routing: setup TNS (ps)           -25.0      -47.2      -41.0       -279.8      -20.3       -364.6
+Global routing: hold WNS (ps)            +5.24      +1.88      -0.17       -2.16       -0.77       -4.80
+Global routing: hold cells               3,602      1,725      2,289       2,391       2,308       2,306
+Global routing: port registers from      -9.4 to    -10.0 to   -14.0 to    -25.2 to    -15.1 to    -14.1 to
+the mean (ps)                            +33.8      +33.8      +31.9       +32.9       +41.0       +32.9
+Global routing: SRAM lead at SS (ps)     71.7 to    71.6 to    19.9 (g0)   64.6 to     72.2 to     69.5 to
+                                         104.3      106.0      to 90.1     104.8       118.0       109.7
+Global routing: SRAM lead at FF (ps)     20.0 to    21.3 to    -37.6 (g0)  12.6 to     26.5 to     16.6 to
+                                         54.7       56.6       to 40.3     54.3        60.4        44.3
+Global routing: placed area (um2)        26,899     26,708     26,671      26,682      26,674      26,671
+=======================================  =========  =========  ==========  ==========  ==========  ==========
 
 On variant A's tap stage, 12,040 of the 12,175 registers of ``clk`` lie
 within 20 ps of the mean. The 76 later than 20 ps sit on 30 leaf nets,
@@ -128,6 +130,23 @@ moved to 41.0 ps from the mean at global routing, against the port skew
 budget of 25 ps and the sign-off limit of 45.45 ps. ``u_ingress.pb1`` came
 out at 118.0 ps, over the window.
 
+Variant D leaves the port registers out. Its 7 lag buffers bring
+``u_grid.g0`` and ``u_grid.g2`` to 85.6 and 97.0 ps corrected, while
+``u_ingress.pb0`` stays at 63.3 ps; at global routing every macro leads
+by 69.5 to 109.7 ps at SS and 16.6 to 44.3 ps at FF, and the port
+registers lie -14.1 to +32.9 ps from the mean, as in hold-2. The tree
+repair meets hold (+7.30 ps). Its global routing reads -15.5 ps, at the
+reset paths from ``rst_n`` into accumulator bank 7 (a ``set_max_delay``
+that ignores clock latency, so the tree does not move it; hold-2 read
++0.5 ps there, variants A and C +26.9 and +22.9 ps and B -4.0 ps), and
+hold -4.8 ps at FF from
+``sol_req_data`` into the solver's skid registers, which the useful skew
+stage clocks later in every variant (64 of 66 groups against 18 of 67 in
+hold-2). These two groups move by 10 to 40 ps between variants that do
+not touch them, so setup and hold at global routing do not rank these
+variants to a few ps; the register mean, the hold cells, the SRAM leads
+and the port register spread do.
+
 The tree repair's databases of route-13 and hold-2 differ in their bytes
 although both stages' logs read the same figures, and their global
 routings then differ by a few ps (route-13 -5.26 ps, TNS -84.0 ps, hold
@@ -141,8 +160,14 @@ from the tree repair on are not those of a full run of the same scripts.
 * The balance's added delay of 15 ps, which is wrong by a factor of two,
   stays in the flow: fixing it alone takes the SRAM leads below the
   specification's window.
-* A next trial: variant C with the port registers left out of the lag
-  (then ``u_ingress.pb0`` needs a tap nearer to it, or a lead under 70 ps
-  corrected that the extracted wires may still lift), reviewed as a
-  change to section 12.3 before any full run. The 45 registers behind the
-  clock slew buffers are the latest leaves of the block in every variant.
+* Variant D is the candidate for a full run: 12.6 ps less register mean
+  than hold-2 at global routing, 1,034 fewer clock buffers and about 580
+  more hold cells, with the SRAM leads and port registers in their
+  windows. It changes section 12.3 (a fifth exception) and needs the
+  independent review of such changes first. ``u_ingress.pb0`` keeps a
+  lead of 63.3 ps corrected, under the tap stage's 70 ps aim.
+* The 45 registers behind the clock slew buffers are the latest leaves of
+  the block in every variant.
+* The register mean stays far from the 300 ps of section 12.3 in every
+  variant: the balance no longer lifts it, and what remains is the depth
+  of the tree below the unit gates.
