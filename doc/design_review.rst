@@ -642,3 +642,99 @@ delay against an ``ICGx4``'s, which the balance absorbs; scan shift and
 capture with a buffer head; the reset synchronizer's tap on the port
 branch and the minimum reset length; setup of the unit gates' enables and
 of register pairs between units.
+
+8. Review of the measured leaf balance and the SRAM input lag
+=============================================================
+
+Trial cts-4 proposed two changes to section 12.3: the leaf balance judges
+its added ``BUFx4`` by the buffer's measured delay (about 30 ps at SS)
+instead of 15 ps, and the registers that drive an SRAM whose best tap
+leads them by less than 70 ps (corrected) are clocked about 30 ps later,
+port registers excepted (variant D). The changes were reviewed with only
+the requirements, the changed specification and variant D's figures at
+global routing, before any full run. Neither is in the flow. The findings
+and their dispositions follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-48
+     - The port registers stand up to 32.9 ps after the register mean at
+       SS, against the 25 ps budget. A late port subtree moves only when a
+       whole delay buffer above it is taken out, so 12.5 ps of the 45.45 ps
+       limit remain for the estimate's error where 20.45 ps were planned.
+     - High
+     - Open. The port registers would become the balance's own target,
+       with a smaller delay buffer in place of a removed one, and the stage
+       would fail on a port register more than 25 ps from the mean. Route-12
+       signed off at 29.0 ps, over the budget, with the balance as it is.
+     - Tree report of each stage, sign-off port register skew
+   * - DR-49
+     - A buffer goes in only where the leaves are early by more than its
+       whole measured delay, so a leaf 29 ps early stays there. Two leaves
+       of one unit 29 ps apart at SS are about 17 ps apart at FF, over the
+       15 ps budget for register pairs.
+     - Medium
+     - Open. The next variant adds where the leaves are early by more than
+       half the measured delay, and reports each unit's spread at FF.
+     - Balance report, tree report
+   * - DR-50
+     - The lag serves neither purpose of the SRAM lead. At SS a register
+       beside the pin meets the SRAM's hold with no lead, the read path
+       depends on the lead over the read data registers, which do not move,
+       and at FF the lag gives about 15 ps, while it takes 15 ps of hold at
+       FF from every path into the lagged registers and about 31.5 ps of
+       setup at SS from every path out.
+     - Medium
+     - Accepted. The input lag is withdrawn. A macro short of lead is to
+       be clocked earlier instead, by a higher tap or a faster tap buffer,
+       as the ECO's trim does.
+     - Trial cts-4 variants A and D
+   * - DR-51
+     - A lagged register that also drives other logic has no slack
+       condition, unlike the later clock of section 12.3's input
+       registers, which needs 1.2 times the lag. A path of +20 ps at SS
+       ends near -11.5 ps, and scan hops into a lagged group lose the
+       within-unit hold budget.
+     - Medium
+     - Withdrawn with DR-50.
+     - n/a
+   * - DR-52
+     - With some drivers lagged an SRAM has two leads, and a register that
+       drives two SRAMs lifts the second one's lead too. The ECO aims one
+       lead per macro at 80 ps, so it can undo the lag, and variant D left
+       one macro at 109.7 ps at SS, over the window.
+     - Medium
+     - Withdrawn with DR-50. The macro over the window at global routing is
+       still to be named, since the ECO's trim takes a lead down.
+     - ECO's SRAM trim report
+   * - DR-53
+     - For a lagged SRAM the lead on the register mean is its tap lead,
+       about 40 ps, while the exception table gives 60 to 100 ps and
+       section 14.4 takes 60 ps for the read path (654 ps left against the
+       674 ps stated).
+     - Low
+     - Withdrawn with DR-50.
+     - n/a
+   * - DR-54
+     - The 23 ps of OCV in the port budgets rests on 300 ps of insertion
+       and a 70 ps trunk. At a mean of 422 ps about 35 ps apply, and with
+       DR-48 the solver and block-complete outputs keep about 198 ps
+       against the 218 ps planned.
+     - Low
+     - Open, as DR-45. The budgets stay the target, and sign-off times
+       the ports with the built tree.
+     - Sign-off setup at SS on the outputs
+
+Cases worked that held: ``u_ingress.pb0`` without lag at 63.3 ps
+corrected, inside the 60 to 100 ps window, with its read budget and its
+hold at SS met; port registers kept out of the lag; the idle and
+quarter-rate windows with the lag buffers under unit gates and about 580
+more hold cells; the share of flops behind gates; scan shift setup and
+the gates opened by ``scan_en``; reset recovery into a lagged register.

@@ -160,12 +160,15 @@ from the tree repair on are not those of a full run of the same scripts.
 * The balance's added delay of 15 ps, which is wrong by a factor of two,
   stays in the flow: fixing it alone takes the SRAM leads below the
   specification's window.
-* Variant D is the candidate for a full run: 12.6 ps less register mean
-  than hold-2 at global routing, 1,034 fewer clock buffers and about 580
-  more hold cells, with the SRAM leads and port registers in their
-  windows. It changes section 12.3 (a fifth exception) and needs the
-  independent review of such changes first. ``u_ingress.pb0`` keeps a
-  lead of 63.3 ps corrected, under the tap stage's 70 ps aim.
+* Variant D gave 12.6 ps less register mean than hold-2 at global
+  routing, 1,034 fewer clock buffers and about 580 more hold cells, with
+  the SRAM leads and port registers in their windows. Its review (design
+  review section 8, DR-48 to DR-54) withdrew the input lag: it takes hold
+  and setup from the lagged registers' other paths and gives the SRAM
+  little at FF. The next variant is A with the macros short of lead
+  clocked earlier (a higher tap or a faster tap buffer), buffers added
+  where leaves are early by half the measured delay (DR-49), and the port
+  registers as a target of the balance (DR-48).
 * The 45 registers behind the clock slew buffers are the latest leaves of
   the block in every variant.
 * The register mean stays far from the 300 ps of section 12.3 in every
