@@ -56,6 +56,7 @@ hold-2        9b031bf     routed           -42.1     -390      -4.9      0      
 cts-4 A       9b031bf     global routing   -9.6      -41       -0.2      0           n/a      26,671
 cts-4 C       9b031bf     global routing   -10.0     -20       -0.8      0           n/a      26,674
 cts-4 D       9b031bf     global routing   -15.5     -365      -4.8      0           n/a      26,671
+cts-4 E       9b031bf     global routing   -10.0     -62       -3.1      0           n/a      26,691
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -84,7 +85,8 @@ taken through the ECO (its row is the routed block before the ECO).
 Trial cts-4 took route-12's tree through the clock taps and global
 routing with the leaf balance's added delay measured (variant A) and,
 in variants C and D, with the input registers of three SRAMs clocked
-later (D leaves the port registers out); none went into the flow.
+later (D leaves the port registers out), and in variant E with the fixes
+of its review; none went into the flow.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
 on slew at FF, which its row does not show (``route-10.rst``); route-11's
 fails only on the two pending rows for that slew, which then had nothing

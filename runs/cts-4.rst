@@ -8,7 +8,7 @@ cts-4: the leaf balance's added delay, measured
 
 Trial cts-4 took route-12's tree stage (``4_1_cts.odb``, the same file as
 route-12's and route-13's by checksum) through the clock taps, the tree
-repair and global routing with four threads, in four variants. All three
+repair and global routing with four threads, in five variants. All three
 carry the hold margin of 8 ps of route-13 (``hold-2.rst``), so their
 reference is trial hold-2, which took route-12's tap stage through the
 same two stages with that margin. None of the variants went into the
@@ -45,6 +45,12 @@ C       As A, and where a macro's best tap leads its input registers by
         drive that macro, so that those registers are clocked later.
 D       As C, with port registers left out of the lag: a tree buffer
         whose leaves hold a port register gets no lag buffer.
+E       As A, with the two fixes of the review of variant D (design
+        review section 8, DR-49 and DR-50): a buffer goes in where the
+        leaves are early by half the measured delay or more, and a macro
+        whose best tap leads by under 70 ps (corrected) tries up to 16
+        more candidates that the estimate puts earlier than its best.
+        No input lag.
 ======  ====================================================================
 
 3. Results
@@ -55,38 +61,38 @@ The tap stage's SRAM leads are the corrected estimates of
 ``4_2_clock_taps.rpt`` (section 12.3), those at global routing the
 figures of ``5_1_clock_tree.rpt``.
 
-=======================================  =========  =========  ==========  ==========  ==========  ==========
-Figure (SS)                              Route-12   hold-2     A           B           C           D
-=======================================  =========  =========  ==========  ==========  ==========  ==========
-Hold margin of the repairs (ps)          15         8          8           8           8           8
-Tap stage: delay buffers removed         24         24         18          24          18          18
-Tap stage: balance buffers added         1,043      1,043      9           20          9           9
-Tap stage: measured added delay (ps)     n/a        n/a        29.4-30.8   22.8        29.4-30.8   29.4-30.8
-Tap stage: register mean (ps)            422.0      422.0      398.0       400.5       398.0       398.0
-Tap stage: leaves from the mean (ps)     -23.5 to   -23.5 to   -21.5 to    -16.8 to    -21.5 to    -21.5 to
-                                         +17.9      +17.9      +44.6       +42.1       +44.6       +44.6
-Tap stage: SRAM lead, least (ps)         73.6 (g0)  73.6 (g0)  57.2 (g0)   57.2 (g0)   83.4 (g1)   63.3 (pb0)
-Tap stage: SRAM input lag buffers        n/a        n/a        n/a         n/a         19          7
-Tree repair: register mean (ps)          422.9      422.9      399.7       402.1       400.7       400.2
-Tree repair: setup WNS (ps)              -0.37      -0.37      -1.09       -0.76       -1.17       -1.09
-Tree repair: setup TNS (ps)              -0.60      -0.37      -10.64      -2.89       -6.86       -9.38
-Tree repair: hold WNS (ps)               +9.44      +6.81      +6.73       +6.44       -2.69       +7.30
-Tree repair: hold cells                  3,465      1,717      2,284       2,384       2,147       2,298
-Tree repair: instances                   65,774     64,026     63,616      63,721      63,498      63,636
-Tree repair: input groups clocked later  18 of 67   18 of 67   64 of 66    64 of 66    64 of 66    64 of 66
-Global routing: register mean (ps)       444.3      434.6      413.9       424.2       423.0       422.0
-Global routing: setup WNS (ps)           -6.06      -4.85      -9.64       -28.64      -9.98       -15.52
-Global routing: setup TNS (ps)           -25.0      -47.2      -41.0       -279.8      -20.3       -364.6
-Global routing: hold WNS (ps)            +5.24      +1.88      -0.17       -2.16       -0.77       -4.80
-Global routing: hold cells               3,602      1,725      2,289       2,391       2,308       2,306
-Global routing: port registers from      -9.4 to    -10.0 to   -14.0 to    -25.2 to    -15.1 to    -14.1 to
-the mean (ps)                            +33.8      +33.8      +31.9       +32.9       +41.0       +32.9
-Global routing: SRAM lead at SS (ps)     71.7 to    71.6 to    19.9 (g0)   64.6 to     72.2 to     69.5 to
-                                         104.3      106.0      to 90.1     104.8       118.0       109.7
-Global routing: SRAM lead at FF (ps)     20.0 to    21.3 to    -37.6 (g0)  12.6 to     26.5 to     16.6 to
-                                         54.7       56.6       to 40.3     54.3        60.4        44.3
-Global routing: placed area (um2)        26,899     26,708     26,671      26,682      26,674      26,671
-=======================================  =========  =========  ==========  ==========  ==========  ==========
+=======================================  =========  =========  ==========  ==========  ==========  ==========  ==========
+Figure (SS)                              Route-12   hold-2     A           B           C           D           E
+=======================================  =========  =========  ==========  ==========  ==========  ==========  ==========
+Hold margin of the repairs (ps)          15         8          8           8           8           8           8
+Tap stage: delay buffers removed         24         24         18          24          18          18          18
+Tap stage: balance buffers added         1,043      1,043      9           20          9           9           150
+Tap stage: measured added delay (ps)     n/a        n/a        29.4-30.8   22.8        29.4-30.8   29.4-30.8   28.8-30.0
+Tap stage: register mean (ps)            422.0      422.0      398.0       400.5       398.0       398.0       401.1
+Tap stage: leaves from the mean (ps)     -23.5 to   -23.5 to   -21.5 to    -16.8 to    -21.5 to    -21.5 to    -14.4 to
+                                         +17.9      +17.9      +44.6       +42.1       +44.6       +44.6       +41.5
+Tap stage: SRAM lead, least (ps)         73.6 (g0)  73.6 (g0)  57.2 (g0)   57.2 (g0)   83.4 (g1)   63.3 (pb0)  61.1 (pb0)
+Tap stage: SRAM input lag buffers        n/a        n/a        n/a         n/a         19          7           n/a
+Tree repair: register mean (ps)          422.9      422.9      399.7       402.1       400.7       400.2       402.8
+Tree repair: setup WNS (ps)              -0.37      -0.37      -1.09       -0.76       -1.17       -1.09       -2.04
+Tree repair: setup TNS (ps)              -0.60      -0.37      -10.64      -2.89       -6.86       -9.38       -10.72
+Tree repair: hold WNS (ps)               +9.44      +6.81      +6.73       +6.44       -2.69       +7.30       +6.78
+Tree repair: hold cells                  3,465      1,717      2,284       2,384       2,147       2,298       2,362
+Tree repair: instances                   65,774     64,026     63,616      63,721      63,498      63,636      63,829
+Tree repair: input groups clocked later  18 of 67   18 of 67   64 of 66    64 of 66    64 of 66    64 of 66    60 of 66
+Global routing: register mean (ps)       444.3      434.6      413.9       424.2       423.0       422.0       425.5
+Global routing: setup WNS (ps)           -6.06      -4.85      -9.64       -28.64      -9.98       -15.52      -9.95
+Global routing: setup TNS (ps)           -25.0      -47.2      -41.0       -279.8      -20.3       -364.6      -62.1
+Global routing: hold WNS (ps)            +5.24      +1.88      -0.17       -2.16       -0.77       -4.80       -3.13
+Global routing: hold cells               3,602      1,725      2,289       2,391       2,308       2,306       2,369
+Global routing: port registers from      -9.4 to    -10.0 to   -14.0 to    -25.2 to    -15.1 to    -14.1 to    -17.1 to
+the mean (ps)                            +33.8      +33.8      +31.9       +32.9       +41.0       +32.9       +31.3
+Global routing: SRAM lead at SS (ps)     71.7 to    71.6 to    19.9 (g0)   64.6 to     72.2 to     69.5 to     63.2 to
+                                         104.3      106.0      to 90.1     104.8       118.0       109.7       107.7
+Global routing: SRAM lead at FF (ps)     20.0 to    21.3 to    -37.6 (g0)  12.6 to     26.5 to     16.6 to     16.9 to
+                                         54.7       56.6       to 40.3     54.3        60.4        44.3        53.8
+Global routing: placed area (um2)        26,899     26,708     26,671      26,682      26,674      26,671      26,691
+=======================================  =========  =========  ==========  ==========  ==========  ==========  ==========
 
 On variant A's tap stage, 12,040 of the 12,175 registers of ``clk`` lie
 within 20 ps of the mean. The 76 later than 20 ps sit on 30 leaf nets,
@@ -154,6 +160,19 @@ routings then differ by a few ps (route-13 -5.26 ps, TNS -84.0 ps, hold
 hold cells); route-12 and trial cts-3 did the same. So figures of a trial
 from the tree repair on are not those of a full run of the same scripts.
 
+Variant E follows the review. Its balance adds 150 buffers and leaves the
+block at 401.1 ps, -14.4 to +41.5 ps from the mean (the late end is again
+the registers behind the slew buffers). The further candidates gave
+``u_grid.g0`` a tap on the upper part of its own delay chain
+(``delaynet_103_clk``, 92.1 ps corrected, where the first 16 candidates
+reached 57.2 ps), and at global routing every macro leads by 63.2 to
+107.7 ps at SS and 16.9 to 53.8 ps at FF, the port registers lie -17.1 to
++31.3 ps from the mean and the mean is 425.5 ps, 9.1 ps under hold-2's.
+``u_ingress.pb0`` had no earlier candidate in reach and stays at 61.1 ps
+corrected. The price is about 640 more hold cells than hold-2 and the
+clock gate enable of ``u_accum.u_retire.tok_block[5]`` at -10.0 ps
+(hold-2 -4.3 ps), which variants A and C show as well.
+
 5. Open
 =======
 
@@ -165,10 +184,9 @@ from the tree repair on are not those of a full run of the same scripts.
   the SRAM leads and port registers in their windows. Its review (design
   review section 8, DR-48 to DR-54) withdrew the input lag: it takes hold
   and setup from the lagged registers' other paths and gives the SRAM
-  little at FF. The next variant is A with the macros short of lead
-  clocked earlier (a higher tap or a faster tap buffer), buffers added
-  where leaves are early by half the measured delay (DR-49), and the port
-  registers as a target of the balance (DR-48).
+  little at FF. Variant E carries the review's two other fixes and is
+  the candidate for the next full run; the port registers as a target of
+  the balance (DR-48) are not yet in it.
 * The 45 registers behind the clock slew buffers are the latest leaves of
   the block in every variant.
 * The register mean stays far from the 300 ps of section 12.3 in every
