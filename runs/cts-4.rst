@@ -171,7 +171,11 @@ reached 57.2 ps), and at global routing every macro leads by 63.2 to
 ``u_ingress.pb0`` had no earlier candidate in reach and stays at 61.1 ps
 corrected. The price is about 640 more hold cells than hold-2 and the
 clock gate enable of ``u_accum.u_retire.tok_block[5]`` at -10.0 ps
-(hold-2 -4.3 ps), which variants A and C show as well.
+(hold-2 -4.3 ps), which variants A and C show as well. That register
+hangs behind a clock slew buffer (``clock_slew_8``) and is clocked at
+464.4 ps, the latest of the block at global routing, while the gate it
+enables is clocked at 296.5 ps; the balance padding above the gate, which
+hold-2 still has, put it at 316.7 ps there.
 
 5. Open
 =======
