@@ -174,8 +174,7 @@ clock gate enable of ``u_accum.u_retire.tok_block[5]`` at -10.0 ps
 (hold-2 -4.3 ps), which variants A and C show as well. That register
 hangs behind a clock slew buffer (``clock_slew_8``) and is clocked at
 464.4 ps, the latest of the block at global routing, while the gate it
-enables is clocked at 296.5 ps; the balance padding above the gate, which
-hold-2 still has, put it at 316.7 ps there.
+enables is clocked at 296.5 ps, against 440.3 and 316.7 ps in hold-2.
 
 5. Open
 =======
