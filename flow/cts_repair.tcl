@@ -143,13 +143,18 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------
 
+# Hold is repaired to a margin of 8 ps. With 15 ps (route-12), 2,197 of
+# the 3,606 hold cells served no path that would miss hold without them;
+# trial hold-2 halved the count at the tree repair and at global routing
+# with 8 ps, and the routed and extracted block then had 4 hold misses
+# (worst -4.9 ps) for the ECO, against 1 with 15 ps.
 repair_timing -setup -repair_tns 100
-repair_hold 15
+repair_hold 8
 
 # The chains' hold is repaired in scan shift. Hold does not depend on
 # the period.
 scan_shift 1
-repair_hold 15
+repair_hold 8
 scan_shift 0
 
 # Without buffer removal, which would take out the hold buffers just placed

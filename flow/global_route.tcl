@@ -60,9 +60,10 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold is repaired on placement parasitics. With routed parasitics every
 # inserted buffer is routed again, and 2,901 endpoints had not moved after
-# 27 minutes. Short paths barely depend on the wire estimate.
+# 27 minutes. Short paths barely depend on the wire estimate. The margin
+# is the tree repair's (cts_repair.tcl).
 estimate_parasitics -placement
-repair_hold 15
+repair_hold 8
 
 # The repaired block is legalized and routed again from the start. The
 # router's incremental mode crashed in the placer's orientation update
