@@ -57,6 +57,8 @@ cts-4 A       9b031bf     global routing   -9.6      -41       -0.2      0      
 cts-4 C       9b031bf     global routing   -10.0     -20       -0.8      0           n/a      26,674
 cts-4 D       9b031bf     global routing   -15.5     -365      -4.8      0           n/a      26,671
 cts-4 E       9b031bf     global routing   -10.0     -62       -3.1      0           n/a      26,691
+route-13      9b031bf     GDS, sign-off    +0.1      0         +4.5      0           0        26,719
+release-1.3   9b031bf     sign-off         +0.1      0         +4.5      0           0        26,719
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -71,8 +73,8 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``corr-1.rst``, ``hold-1.rst``, ``route-7.rst``, ``power-1.rst``
 (its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``,
 ``release-1.0.rst``, ``route-10.rst``, ``route-11.rst``, ``release-1.1.rst``,
-``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst`` and
-``cts-4.rst``.
+``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst``,
+``cts-4.rst``, ``route-13.rst`` and ``release-1.3.rst``.
 Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
 of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
 route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
@@ -86,7 +88,10 @@ Trial cts-4 took route-12's tree through the clock taps and global
 routing with the leaf balance's added delay measured (variant A) and,
 in variants C and D, with the input registers of three SRAMs clocked
 later (D leaves the port registers out), and in variant E with the fixes
-of its review; none went into the flow.
+of its review; none went into the flow. Release 1.3 is commit 140e435
+(the RTL of 9b031bf), the 8 ps hold margin of trial hold-2, whose own
+``make signoff`` is route-13; its row is the release bars' run on
+route-13's database.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
 on slew at FF, which its row does not show (``route-10.rst``); route-11's
 fails only on the two pending rows for that slew, which then had nothing
