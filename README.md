@@ -9,41 +9,39 @@ APB register file at 100 MHz and full scan. The specification is
 `doc/spec.rst`, the port-level behaviour `doc/interface.rst`, and the review
 findings `doc/design_review.rst`.
 
-![Final database of release 1.2 (run route-12)](runs/hfe_route12.png)
+![Final database of release 1.3 (run route-13)](runs/hfe_route13.png)
 
-The picture shows the final database of release 1.2 (run route-12): the
+The picture shows the final database of release 1.3 (run route-13): the
 SRAM column of the packet buffer and the staging memories on the west
 edge, the eight grid banks in two rows of facing pairs, the accumulator
 (red) in the channels between them and the solver port (cyan) on the east
 edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit cf7807e. Its layout is run route-12
-(`runs/route-12.rst`), the whole flow of that commit in one `make signoff`
+Release 1.3 is commit 140e435. Its layout is run route-13
+(`runs/route-13.rst`), the whole flow of that commit in one `make signoff`
 from a new clone with an empty build folder, which ended **SIGNOFF PASS**:
 27 checks pass, and the rest (the lock comparison, frozen layers,
 antennas, rebuilt views, levels, faults, record) have nothing to judge.
 The release bars, `signoff run signoff/hfe.toml --release`, run on the
 same database after it, also end SIGNOFF PASS, with 28 checks
-(`runs/release-1.2.rst`).
+(`runs/release-1.3.rst`).
 
 Every check of the sign-off passes, and so does every project's own check:
 power ratios, gating, cell shares, utilization, scan shift, the four-state
 reset simulation, the floorplan rules, the SRAM clock lead at SS and the
 views. The quarter-rate fold draws 36.9% of full-load standard-cell power
-and the idle block 5.1%, against 40% and 15%.
+and the idle block 4.9%, against 40% and 15%.
 
-Release 1.2 replaces release 1.1 (commit 11a66c1, layout route-11,
-`runs/release-1.1.rst`). Against it, release 1.2 builds the top of the
-clock tree in the flow (specification section 12.3, reviewed in
-`doc/design_review.rst` section 7): a `BUFx12f` at the `clk` pin, one
-wire to a `BUFx16f` at the centre that drives the five unit gates and a
-buffer head for every other sink, with the tree builder's buffers between
-them taken out. The register mean at SS fell from 419.8 to 389.0 ps, the
-idle standard-cell power from 1.85 to 1.54 mW and the hold cells from
-3,774 to 3,606. The `clk` pin now loads its driver with 3.9 fF at SS
-instead of 15.3 fF (`doc/integration.rst`).
+Release 1.3 replaces release 1.2 (commit cf7807e, layout route-12,
+`runs/release-1.2.rst`). Against it, the tree repair and global routing
+repair hold to a margin of 8 ps instead of 15 ps (trial hold-2,
+`runs/hold-2.rst`), and the ECO keeps its 5 ps on the extracted block.
+The hold cells fell from 3,606 to 1,743 and their power from 612 to
+295 uW, the placed cells from 59,489 to 57,638, and the register mean at
+SS from 389.0 to 379.7 ps. The solver response outputs keep +0.1 ps of
+setup at SS, against +1.8 ps on release 1.2.
 
 ## Status
 
@@ -56,67 +54,72 @@ selection of c450b78, and the reset on the retirement token's block
 index of 9b031bf). The run table is `runs/README.rst`.
 
 The clock tree's trunk and root level are built as planned, but the
-register mean is 389.0 ps at SS against the 300 ps that section 12.3 of
-the specification plans: the latest leaves (the port branch's delay
-chain, the group gates and the trees below them) set the depth, and the
-leaf balance brings every other leaf to them (`runs/cts-3.rst`). Of the
-hold cell classes of `make hold-report`, the scan hops are fixed at their
-cause (2,141 cells on route-10, 517 on route-12); the port inputs (785),
-register pairs (1,228) and register-to-SRAM paths (1,075) are not, and
-2,197 of the 3,606 cells serve no path that would miss hold without them,
-most of them placed by the tree repair's 15 ps margin (trial hold-2 halves
-the count with an 8 ps margin, `runs/hold-2.rst`, not yet taken to
-sign-off). Setup at SS passes
-by 1.8 ps at an input and an output of the solver port.
+register mean is 379.7 ps at SS against the 300 ps that section 12.3 of
+the specification plans. Trial cts-4 (`runs/cts-4.rst`) found that the
+leaf balance takes 15 ps for the `BUFx4` that it adds, which takes about
+30 ps at SS, so that its additions overshoot and lift the whole block by
+about 24 ps at the tap stage. With the delay measured, two SRAMs lost
+their clock lead, and the fix that the review of that change proposed
+(design review section 8) gave every SRAM 63.2 to 107.7 ps of lead at SS
+at global routing, with the register mean 9 ps lower; it has not been
+taken through a full run, and the balance in the flow still assumes
+15 ps. Of the hold cell
+classes of `make hold-report` on route-13, the port inputs (570) and the
+register-to-SRAM paths (751) are the largest, and 838 of the 1,743 cells
+serve no path that would miss hold without them. Setup at SS passes by
+0.1 ps at the solver response outputs and 3.7 ps at the solver request
+input, and the port register skew of 31.0 ps at SS exceeds the 25 ps
+budget of section 12.3 (the sign-off limit is 45.45 ps).
 
 ## Targets and results
 
-The measured figures of route-12, the layout of release 1.2, are listed
-below with the run that gave them (see `runs/README.rst`). Release 1.1's
-are in `runs/release-1.1.rst` and `runs/route-11.rst`, release 1.0's in
-`runs/release-1.0.rst` and `runs/route-9.rst`. The design is flat, so the sign-off command's own
-timing is the flat timing.
+The measured figures of route-13, the layout of release 1.3, are listed
+below with the run that gave them (see `runs/README.rst`). Release 1.2's
+are in `runs/release-1.2.rst` and `runs/route-12.rst`, release 1.1's in
+`runs/release-1.1.rst` and `runs/route-11.rst`, release 1.0's in
+`runs/release-1.0.rst` and `runs/route-9.rst`. The design is flat, so the
+sign-off command's own timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | +1.8 ps worst (`sol_req_data[67]` into `u_solver.skid_data_q[67]`; output `sol_rsp_data[135]` +1.8 ps); TT +79.3 ps, FF +117.3 ps | route-12 |
-| Output setup at SS | no violation | +1.8 ps (`sol_rsp_data[135]`) | route-12 |
-| Hold at SS, TT and FF, both modes, extracted | no violation | +5.2 ps SS, +7.2 ps TT, +4.4 ps FF | route-12 |
-| Setup in scan shift | no violation | +4.52 ns at SS | route-12 |
-| Slew | 320 ps | no pin over; worst 278.7 ps at SS, 273.7 ps at FF | route-12 |
-| Capacitance | Liberty limits | no pin over | route-12 |
-| Clock slew at TT | 60 ps | 44.6 ps worst, none of 12,229 pins over | route-12 |
-| Port registers from the register mean | 45.45 ps | 29.0 ps at SS, 27.4 ps at TT, 27.4 ps at FF; none of 2,128 over | route-12 |
-| Static IR drop at workload power | <= 2.4% | VDD 2.145%, VSS 2.129% (estimate) | route-12 |
-| Idle standard-cell power | <= 15% of full load | 1.54 of 30.43 mW, 5.1% (estimate) | route-12 |
-| Quarter-rate standard-cell power | <= 40% of full load | 11.24 of 30.43 mW, 36.9% (estimate) | route-12 |
-| Full-load power, workload | reported | 87.95 mW, of which 57.52 mW macros (estimate) | route-12 |
-| DRC, LVS, router violations | clean | clean: 0 DRC violations, 0 router violations | route-12 |
-| Routing rules of sign-off | clean | 0 violations | route-12 |
-| Equivalence, RTL comparison, gate simulation | pass | pass, pass, pass | route-12 |
-| Fold, random order | >= 500 flits per kcycle | 966.7 | route-12 sign-off bench |
-| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-12 sign-off bench |
-| Unfold | >= 1000 flits per kcycle | 1000 | route-12 sign-off bench |
-| Last flit to block-complete | <= 13 cycles | 11 | route-12 sign-off bench |
-| Bench coverage, lines and branches | >= 90% | 100% of 759 lines, 100% of 447 branches | route-12 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in control logic; survivors answered in `formal/mutant_survivors.rst` | route-12 |
-| Standard cells | about 48,000 (ceiling 96,000) | 51,083 synthesized cells; 47,127 without buffers and ties at sign-off; 59,489 placed | route-12 |
-| Die area | <= 47,215 um2 | 47,214.7 um2 (die 222.480 x 212.220 um) | route-12 |
-| Flops behind clock gates | >= 90% | 99.13% of 12,229 | route-12 |
-| SLVT share | <= 35% | 6.23% of 59,501 cells | route-12 |
-| Starting utilization | 54% | 54.11% (fixed core 218.160 x 207.900 um) | route-12 |
-| Macro area | >= 17,460 um2 | 17,460 um2 | route-12 |
-| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-12 final netlist |
-| No unknown control output after reset | passes | passes: every control output known on every `clk` edge after reset | route-12 final netlist |
-| SRAM clock lead at SS | 60 to 100 ps | 69.9 to 88.8 ps at SS; 20.7 to 44.5 ps at FF (reported) | route-12 |
-| Clock insertion, register mean at SS | about 300 ps (specification section 12.3) | 389.0 ps (sign-off's mean arrival); route-11 had 419.8 ps | route-12 |
-| Hold buffers | (reported) | 3,606 hold cells (4 from the ECO); route-11 had 3,774 | route-12 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, extracted | no violation | +0.1 ps worst (output `sol_rsp_data[157]`; input `sol_req_data[67]` into `u_solver.skid_data_q[67]` +3.7 ps); TT +77.4 ps, FF +120.1 ps | route-13 |
+| Output setup at SS | no violation | +0.1 ps (`sol_rsp_data[157]`) | route-13 |
+| Hold at SS, TT and FF, both modes, extracted | no violation | +7.4 ps SS, +8.7 ps TT, +4.5 ps FF | route-13 |
+| Setup in scan shift | no violation | +4.51 ns at SS | route-13 |
+| Slew | 320 ps | no pin over; worst 275.3 ps at SS, 267.2 ps at FF | route-13 |
+| Capacitance | Liberty limits | no pin over | route-13 |
+| Clock slew at TT | 60 ps | 45.3 ps worst, none of 12,229 pins over | route-13 |
+| Port registers from the register mean | 45.45 ps | 31.0 ps at SS, 27.8 ps at TT, 27.6 ps at FF; none of 2,128 over | route-13 |
+| Static IR drop at workload power | <= 2.4% | VDD 2.146%, VSS 2.107% (estimate) | route-13 |
+| Idle standard-cell power | <= 15% of full load | 1.47 of 30.13 mW, 4.9% (estimate) | route-13 |
+| Quarter-rate standard-cell power | <= 40% of full load | 11.11 of 30.13 mW, 36.9% (estimate) | route-13 |
+| Full-load power, workload | reported | 87.66 mW, of which 57.53 mW macros (estimate) | route-13 |
+| DRC, LVS, router violations | clean | clean: 0 DRC violations, 0 router violations | route-13 |
+| Routing rules of sign-off | clean | 0 violations | route-13 |
+| Equivalence, RTL comparison, gate simulation | pass | pass, pass, pass | route-13 |
+| Fold, random order | >= 500 flits per kcycle | 966.7 | route-13 sign-off bench |
+| Fold, banked stream | >= 1000 flits per kcycle | 1000 | route-13 sign-off bench |
+| Unfold | >= 1000 flits per kcycle | 1000 | route-13 sign-off bench |
+| Last flit to block-complete | <= 13 cycles | 11 | route-13 sign-off bench |
+| Bench coverage, lines and branches | >= 90% | 100% of 759 lines, 100% of 447 branches | route-13 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in control logic; survivors answered in `formal/mutant_survivors.rst` | route-13 |
+| Standard cells | about 48,000 (ceiling 96,000) | 51,083 synthesized cells; 47,127 without buffers and ties at sign-off; 57,638 placed | route-13 |
+| Die area | <= 47,215 um2 | 47,214.7 um2 (die 222.480 x 212.220 um) | route-13 |
+| Flops behind clock gates | >= 90% | 99.13% of 12,229 | route-13 |
+| SLVT share | <= 35% | 6.44% of 57,650 cells | route-13 |
+| Starting utilization | 54% | 54.11% (fixed core 218.160 x 207.900 um) | route-13 |
+| Macro area | >= 17,460 um2 | 17,460 um2 | route-13 |
+| Scan shift through every chain | passes | 9 chains, 12,223 flops, pass | route-13 final netlist |
+| No unknown control output after reset | passes | passes: every control output known on every `clk` edge after reset | route-13 final netlist |
+| SRAM clock lead at SS | 60 to 100 ps | 69.2 to 88.5 ps at SS; 23.5 to 45.8 ps at FF (reported) | route-13 |
+| Clock insertion, register mean at SS | about 300 ps (specification section 12.3) | 379.7 ps (sign-off's mean arrival); route-12 had 389.0 ps | route-13 |
+| Hold buffers | (reported) | 1,743 hold cells (18 from the ECO); route-12 had 3,606 | route-13 |
 
 Power and IR figures rest on the typical-only SRAM models and are
 therefore estimates.
 
 Open items stand in `signoff/pending`, one row each, with their figure; at
-release 1.2 it holds none. Rows whose keys have no colon are misses of the
+release 1.3 it holds none. Rows whose keys have no colon are misses of the
 project's own scripts. The
 project's floorplan check (`scripts/check_floorplan.py`) reads the rows whose
 keys start with `floorplan.` and reports them as open.
