@@ -843,10 +843,13 @@ Its balance is then measured and trimmed (leaf balance). The registers of
 each leaf net are timed at SS; a delay buffer of the tree builder is taken
 out where the leaves below it are late by more than its delay, and a
 ``BUFx4`` is put ahead of a tree buffer whose leaves are early by more
-than about 15 ps, in rounds that are each timed again. The port registers
-sit in the ungated branch and the ingress unit, the subtrees that the
-tree builder left latest, so this step also brings them to the register
-mean. Four exceptions follow.
+than about 15 ps, in rounds that are each timed again. The 15 ps is the
+delay that the balance assumes for the added buffer, which takes about
+30 ps at SS (trial cts-4), so each addition overshoots and the register
+mean rises over the rounds, by 24 ps on route-12's tree. The port
+registers sit in the ungated branch and the ingress unit, the subtrees
+that the tree builder left latest, so this step also brings them to the
+register mean. Four exceptions follow.
 
 =============================  ==============================================  ===========================
 Sinks                          Clock taken from                                Lead on the register mean
