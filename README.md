@@ -58,13 +58,13 @@ register mean is 379.7 ps at SS against the 300 ps that section 12.3 of
 the specification plans. Trial cts-4 (`runs/cts-4.rst`) found that the
 leaf balance takes 15 ps for the `BUFx4` that it adds, which takes about
 30 ps at SS, so that its additions overshoot and lift the whole block by
-about 24 ps at the tap stage. With the delay measured, two SRAMs lost
-their clock lead, and the fix that the review of that change proposed
-(design review section 8) gave every SRAM 63.2 to 107.7 ps of lead at SS
-at global routing, with the register mean 9 ps lower; it has not been
-taken through a full run, and the balance in the flow still assumes
-15 ps. Of the hold cell
-classes of `make hold-report` on route-13, the port inputs (570) and the
+about 24 ps at the tap stage. With the delay measured, `u_grid.g0`
+lost its clock lead (19.9 ps at SS at global routing), and the fixes that
+the review of that change proposed (design review section 8) gave every
+SRAM 63.2 to 107.7 ps of lead at SS at global routing, with the register
+mean 9 ps lower; they have not been taken through a full run, and the
+balance in the flow still assumes 15 ps. Of the hold cell classes of
+`make hold-report` on route-13, the port inputs (570) and the
 register-to-SRAM paths (751) are the largest, and 838 of the 1,743 cells
 serve no path that would miss hold without them. Setup at SS passes by
 0.1 ps at the solver response outputs and 3.7 ps at the solver request
