@@ -56,7 +56,7 @@ hold-2        9b031bf     routed           -42.1     -390      -4.9      0      
 cts-4 A       9b031bf     global routing   -9.6      -41       -0.2      0           n/a      26,671
 cts-4 C       9b031bf     global routing   -10.0     -20       -0.8      0           n/a      26,674
 cts-4 D       9b031bf     global routing   -15.5     -365      -4.8      0           n/a      26,671
-cts-4 E       9b031bf     global routing   -10.0     -62       -3.1      0           n/a      26,691
+cts-4 E       9b031bf     routed           -38.7     -211      -8.3      0           n/a      26,691
 route-13      9b031bf     GDS, sign-off    +0.1      0         +4.5      0           0        26,719
 release-1.3   9b031bf     sign-off         +0.1      0         +4.5      0           0        26,719
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
@@ -88,7 +88,8 @@ Trial cts-4 took route-12's tree through the clock taps and global
 routing with the leaf balance's added delay measured (variant A) and,
 in variants C and D, with the input registers of three SRAMs clocked
 later (D leaves the port registers out), and in variant E with the fixes
-of its review; none went into the flow. Release 1.3 is commit 140e435
+of its review, routed but not taken through the ECO (its row is the
+routed block before the ECO); none went into the flow. Release 1.3 is commit 140e435
 (the RTL of 9b031bf), the 8 ps hold margin of trial hold-2, whose own
 ``make signoff`` is route-13; its row is the release bars' run on
 route-13's database.

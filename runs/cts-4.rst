@@ -176,6 +176,14 @@ hangs behind a clock slew buffer (``clock_slew_8``) and is clocked at
 464.4 ps, the latest of the block at global routing, while the gate it
 enables is clocked at 296.5 ps, against 440.3 and 316.7 ps in hold-2.
 
+Variant E was then routed (eight threads, where the flow takes twelve, so
+its wires are not those that a flow run would draw), beside route-13's
+sign-off, with 0 router violations, and extracted in the ECO's own
+extraction stage. Before any ECO it reads -38.7 ps of setup (TNS
+-211.3 ps) and -8.3 ps of hold, with 3 hold endpoints under 0 ps and 24
+within the ECO's 5 ps margin in either mode. Route-13's routed block read
+-38.1 ps and -4.4 ps before its ECO, which then added 18 hold cells.
+
 5. Open
 =======
 
@@ -189,7 +197,8 @@ enables is clocked at 296.5 ps, against 440.3 and 316.7 ps in hold-2.
   and setup from the lagged registers' other paths and gives the SRAM
   little at FF. Variant E carries the review's two other fixes and is
   the candidate for the next full run; the port registers as a target of
-  the balance (DR-48) are not yet in it.
+  the balance (DR-48) are not yet in it. Its routed hold misses (-8.3 ps)
+  are deeper than route-13's (-4.4 ps) and go to the ECO.
 * The 45 registers behind the clock slew buffers are the latest leaves of
   the block in every variant.
 * The register mean stays far from the 300 ps of section 12.3 in every
