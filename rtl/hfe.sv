@@ -119,6 +119,8 @@ module hfe #(
   logic        pready_raw;
   logic        pslverr_raw;
   logic        irq_raw;
+  logic        ingress_held;
+  logic        unfold_running;
 
   hfe_regs u_regs (
     .pclk             (pclk),
@@ -146,8 +148,8 @@ module hfe #(
     .flit_added       (flit_added),
     .flit_dropped     (flit_dropped),
     .blocks_complete  (blocks_complete),
-    .ingress_busy     (busy_ingress),
-    .unfold_busy      (busy_unfold)
+    .ingress_held     (ingress_held),
+    .unfold_running   (unfold_running)
   );
 
   // ------------------------------------------------------------------
@@ -162,6 +164,7 @@ module hfe #(
   logic [1:0]   flit_zw;
   logic         flit_zface;
   logic [255:0] flit_data;
+  logic         held_ingress;
 
   hfe_ingress u_ingress (
     .clk           (clk),
@@ -186,6 +189,7 @@ module hfe #(
     .err_malformed (err_malformed),
     .err_duplicate (err_duplicate),
     .err_stale     (err_stale),
+    .held          (held_ingress),
     .busy          (busy_ingress)
   );
 
@@ -242,6 +246,7 @@ module hfe #(
   logic [63:0]           unf_addr;
   logic                  unf_owns_grid;
   logic [1023:0]         grid_rdata;
+  logic                  held_accum;
 
   hfe_accum #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
@@ -270,6 +275,7 @@ module hfe #(
     .bank_addr  (acc_addr),
     .bank_wdata (acc_wdata),
     .bank_rdata (grid_rdata),
+    .fold_held  (held_accum),
     .busy       (busy_accum)
   );
 
@@ -328,8 +334,12 @@ module hfe #(
     .net_out_last  (net_out_last),
     .net_out_data  (net_out_data),
     .unfold_done   (unfold_done),
+    .running       (unfold_running),
     .busy          (busy_unfold)
   );
+
+  // Every flit that net_in accepted until the tracker has counted it
+  assign ingress_held = held_ingress | held_accum | tok_valid | done_valid_raw;
 
   // ------------------------------------------------------------------
   // Outputs held low in reset

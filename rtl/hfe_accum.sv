@@ -34,6 +34,7 @@ module hfe_accum #(
   output logic [1023:0]                        bank_wdata,
   input  logic [1023:0]                        bank_rdata,
 
+  output logic                                 fold_held,
   output logic                                 busy
 );
 
@@ -321,6 +322,9 @@ module hfe_accum #(
   // ------------------------------------------------------------------
   // Busy
   // ------------------------------------------------------------------
+
+  // Fold flits from the holding register until their commit token
+  assign fold_held = hold_valid | retire_held;
 
   assign busy = flit_valid | sreq_valid | hold_valid
               | req_busy | ram_busy | dat_busy | opd_busy | sum_write

@@ -25,6 +25,7 @@ module hfe_ingress (
   output logic           err_malformed,
   output logic           err_duplicate,
   output logic           err_stale,
+  output logic           held,
   output logic           busy
 );
 
@@ -338,6 +339,12 @@ module hfe_ingress (
       flit_data  <= head_data;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Accepted flits not yet passed on
+  // ------------------------------------------------------------------
+
+  assign held = in_valid_q | ~expect_header_q | (used_q != '0) | (|held_q) | flit_valid;
 
   // ------------------------------------------------------------------
   // Clock request

@@ -29,8 +29,8 @@ module hfe_regs (
   input  logic        flit_added,
   input  logic        flit_dropped,
   input  logic [8:0]  blocks_complete,
-  input  logic        ingress_busy,
-  input  logic        unfold_busy
+  input  logic        ingress_held,
+  input  logic        unfold_running
 );
 
   localparam logic [1:0] PHASE_IDLE   = 2'd0;
@@ -79,15 +79,16 @@ module hfe_regs (
     core_reset_q <= ~rst_core_pclk_n;
   end
 
-  // The raw core reset only blocks a start or a normal end, and the
-  // error end uses the sampled copy. A reset that asserts close to a pclk
-  // edge then cannot end an access as a success unless the core has
-  // carried it out, and no request is raised after the core has left a
-  // reset that the APB side will still report.
-  assign start       = apb_psel & ~req_q & ~pready_q & ~ack_sync & ~core_reset_q & rst_core_pclk_n;
+  // The raw core reset reaches only req_q and pready_q, so each decision
+  // that it can split near a pclk edge is taken by one register. A reset
+  // that asserts close to an edge then cannot end an access as a success
+  // unless the core has carried it out, and no request is raised after
+  // the core has left a reset that the APB side will still report. The
+  // request fields and the read data load without it.
+  assign start       = apb_psel & ~req_q & ~pready_q & ~ack_sync & ~core_reset_q;
   assign acked       = req_q & ack_sync;
   assign finish      = apb_psel & apb_penable & ~pready_q & (core_reset_q | acked & rst_core_pclk_n);
-  assign finish_data = finish & ~core_reset_q & ~write_q;
+  assign finish_data = apb_psel & apb_penable & ~pready_q & acked & ~core_reset_q & ~write_q;
 
   always_ff @(posedge pclk) begin
     if (!rst_apb_n) begin
@@ -95,7 +96,7 @@ module hfe_regs (
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
-      req_q     <= ~core_reset_q & (start | req_q & ~ack_sync);
+      req_q     <= ~core_reset_q & (start & rst_core_pclk_n | req_q & ~ack_sync);
       pready_q  <= finish;
       pslverr_q <= apb_psel & apb_penable & ~pready_q & (core_reset_q | acked & error_q);
     end
@@ -221,12 +222,14 @@ module hfe_regs (
 
   assign read_only = select[REG_ID] | select[REG_STATUS] | select[REG_FLITS];
 
-  // Busy bits show only the work left over from a STOP
+  // Busy bits show the work left over from a STOP or from the end of a
+  // fold: flits that net_in accepted and the tracker has not yet counted,
+  // and an unfold run that has not yet wound down.
   logic ingress_left;
   logic unfold_left;
 
-  assign ingress_left = ingress_busy & (phase_q != PHASE_FOLD);
-  assign unfold_left  = unfold_busy & (phase_q != PHASE_UNFOLD);
+  assign ingress_left = ingress_held & (phase_q != PHASE_FOLD);
+  assign unfold_left  = unfold_running & (phase_q != PHASE_UNFOLD);
 
   always_comb begin
     case (wdata_q[1:0])

@@ -17,6 +17,7 @@ module hfe_unfold (
   output logic            net_out_last,
   output logic [255:0]    net_out_data,
   output logic            unfold_done,
+  output logic            running,
   output logic            busy
 );
 
@@ -85,7 +86,8 @@ module hfe_unfold (
     end
   end
 
-  assign busy = (phase != phase_seen) || armed || run || net_out_valid || unfold_done;
+  assign running = armed || run;
+  assign busy    = (phase != phase_seen) || armed || run || net_out_valid || unfold_done;
 
   // ------------------------------------------------------------------
   // Walk and staging writes
