@@ -91,9 +91,16 @@ FORCE:
 
 # Synthesis runs again, from the start, only when the content of one of
 # its inputs changes, the RTL files of design.json included. ORFS itself
-# compares dates, and a new checkout gives every file a new one.
+# compares dates, and a new checkout gives every file a new one. Of
+# design.json only the file list is an input, so a change to the bench
+# settings keeps the layout.
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc design.json $(RTL_FILES))
+SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc $(RTL_FILES)) $(STAMPS)/design_files.sum
+
+$(STAMPS)/design_files.sum: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(RTL_FILES) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
 	$(ORFS) clean_synth
