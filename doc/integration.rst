@@ -174,11 +174,14 @@ later (379.7 ps for ``clk`` at SS in the release's sign-off).
 ----------
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are asserted
-asynchronously and released through a synchronizer inside the block, so the
-chip needs no timing relation between a reset and either clock. The
-constraints bound each reset's path from its pin into the block to one
-``clk`` period with no hold check. The minimum lengths (section 12.2) are
-listed below.
+asynchronously and released through a synchronizer inside the block. The
+release needs no timing relation to either clock. Assertion forces the held
+outputs low at once, not on a clock edge, so the logic that receives them
+must be reset by the same assertion: the network interfaces, the solver's
+port logic and the receiver of ``blk_done`` with ``rst_n``, and the APB
+bridge with ``presetn``. The constraints bound each reset's path from its
+pin into the block to one ``clk`` period with no hold check. The minimum
+lengths (section 12.2) are listed below.
 
 ===========  ==================  ==================================================
 Reset        Minimum length      Outputs held low while asserted
@@ -191,10 +194,8 @@ Reset        Minimum length      Outputs held low while asserted
 
 The held outputs fall within one period of their clock after the reset
 falls, with the output budget of section 5 counted in that period. After
-``rst_n`` the parser takes the next flit as a header, so the chip must reset
-the network interface that drives ``net_in`` together with the core, or
-have it restart the packet it was sending. While ``scan_mode`` is high the
-reset synchronizers hold both resets inactive.
+``rst_n`` the parser takes the next flit as a header. While ``scan_mode`` is
+high the reset synchronizers hold both resets inactive.
 
 ``u_accum.u_retire.tok_block`` resets to 0 with the core (specification
 7.1.5). The four-state reset simulation of the release's final netlist

@@ -68,7 +68,10 @@ Port                 Rules
                      ``net_in_last`` marks the last flit of a packet, and the flit
                      after it is always taken as a header.
 ``net_out``          Sends the 64 packets of an unfold, 1,920 flits in all.
-                     ``net_out_last`` marks the last flit of each packet.
+                     ``net_out_last`` marks the last flit of each packet. The engine
+                     holds ``net_out_valid``, ``net_out_data`` and ``net_out_last``
+                     until ``net_out_ready`` is high. A packet whose header has been
+                     presented is in progress.
 ``sol_req``          Each accepted read gives exactly one response beat. A write gives
                      none.
 ``sol_rsp``          Responses come in request order. The engine holds
@@ -90,10 +93,19 @@ Block-complete latency          At most 13 cycles from the edge that accepts the
                                 contributing flit at ``net_in`` to the edge that registers
                                 ``blk_done_valid``, without contending traffic
 Block-complete rate             At most one report per cycle
+End of a fold                   FOLD moves to SOLVE and sets FOLD_DONE at the second ``clk``
+                                edge after the edge that registers the last
+                                ``blk_done_valid``. At a packet boundary ``net_in_ready``
+                                falls at the edge after that.
 ``sol_req_ready`` at UNFOLD     Falls one cycle after the phase changes to UNFOLD
+Solver port rate                With ``sol_req_valid`` and ``sol_rsp_ready`` held high, the
+                                port takes a write in every cycle and a read in every second
+                                cycle
 APB access                      At least one wait state
 ``apb_irq``                     Follows a change of IRQ_STATUS or IRQ_ENABLE within four
                                 ``pclk`` cycles
+``apb_irq`` after APB reset     Shows the interrupt level again within five ``pclk`` cycles
+                                after ``presetn`` rises
 APB after ``rst_n`` rises       An access may still end with ``apb_pslverr`` for up to three
                                 ``pclk`` cycles
 ==============================  ===============================================================
@@ -112,7 +124,8 @@ FLITS register.
 
 On egress the engine sends the 64 packets in packet-number order (section
 4.4). Each header holds the direction code of the neighbour that is to
-receive it, the slab and the value of SEQ, with every other bit zero. The
+receive it, the slab and the value of SEQ, with every other bit zero. A
+header carries SEQ as it stands at the edge that first presents it. The
 payload flits carry the grid's values as the walk reads them, in the layout
 of section 4.3.
 
@@ -123,7 +136,9 @@ of section 4.3.
 x = a[9:5], y = a[4:1] and h = a[0], and value ``i`` (bits ``32*i+31`` to
 ``32*i``) is the point z = 8h + i. A write stores ``sol_req_data`` in the
 eight points of the flit. A read returns them in the same layout. A request
-is judged by the phase in the cycle in which it is accepted.
+is judged by the phase in the cycle in which it is accepted, except that a
+request accepted in the cycle after the phase changes to UNFOLD is carried
+out as in SOLVE.
 
 3.4 Block-complete
 ------------------
@@ -139,10 +154,11 @@ so the receiver must take a report in the cycle in which it is given.
 
 The register file decodes ``apb_paddr[11:0]`` into the registers listed
 under Registers below, and adds at least one wait state to every access. An
-access ends with ``apb_pslverr`` when it addresses an unmapped location,
-writes a read-only register, carries a refused command, or meets a core
-reset. ``apb_irq`` is high while any IRQ_STATUS bit is set together
-with its IRQ_ENABLE bit.
+access ends with ``apb_pslverr`` when it addresses an unmapped location (any
+address other than the eight offsets listed under Registers, so also one
+with ``apb_paddr[1:0]`` not zero), writes a read-only register, carries a
+refused command, or meets a core reset. ``apb_irq`` is high while any
+IRQ_STATUS bit is set together with its IRQ_ENABLE bit.
 
 4. Phases
 =========
@@ -179,7 +195,7 @@ once the last flit of the 64th packet has been accepted, and sets
 IRQ_STATUS.UNFOLD_DONE.
 
 A packet that has started at ``net_in`` when FOLD ends is taken to its last
-flit and handled as in FOLD, and STATUS.INGRESS_BUSY is set until then. A
+flit and handled as in FOLD, and STATUS.INGRESS_BUSY stays set meanwhile. A
 packet that is in progress at ``net_out`` when a STOP ends UNFOLD is sent to
 its last flit, and STATUS.UNFOLD_BUSY is set until then. ``sol_req_ready``
 is low while UNFOLD_BUSY is set.
@@ -245,8 +261,9 @@ Write-1-to-clear and a new event    The bit stays set.
 on one edge
 Core reset in any cycle of an APB   Every access ends. One that is in progress when
 access                              ``rst_n`` falls, or starts while the core is in
-                                    reset, ends with ``apb_pslverr``, and one that
-                                    completed earlier keeps its normal end. An access
+                                    reset, ends with ``apb_pslverr``, except one whose
+                                    ``apb_pready`` is already high when ``rst_n``
+                                    falls, which keeps its normal end. An access
                                     that ends with ``apb_pslverr`` may already have
                                     taken effect if the core carried it out before the
                                     reset. The core carries out no request after its
@@ -273,9 +290,11 @@ Reset           Minimum       During                                 After
 alone           cycles        ``net_out_valid``, ``sol_rsp_valid``   except ID. The tracker, the packet
                               and ``blk_done_valid`` low. An APB     map and every pipeline are cleared.
                               access ends with ``apb_pslverr``.      The grid is kept, except that a grid
-                              ``apb_irq`` falls within four          write in progress may be lost. The
-                              ``pclk`` cycles, because the           next ingress flit is taken as a
-                              registers are cleared.                 header.
+                              ``apb_irq`` falls within four          write in progress (accepted, but not
+                              ``pclk`` cycles, because the           yet landed in its bank) may be lost.
+                              registers are cleared.                 Solver reads accepted before the
+                                                                     reset get no response. The next
+                                                                     ingress flit is taken as a header.
 ``presetn``     4 ``pclk``    ``apb_pready``, ``apb_pslverr`` and    No register is changed. The APB side
 alone           cycles        ``apb_irq`` low. The core ports keep   has no request. A request that the
                               running.                               core had already taken is carried
@@ -285,9 +304,9 @@ Both            both of the   Both of the above                      As after ``
 ==============  ============  =====================================  =====================================
 
 A core reset can cut an ingress packet in progress. The network interface
-must then be reset with the core or restart that packet, because the parser
-takes the next flit as a header (section 6.1). The own charge is written
-again before the next FOLD, as before every FOLD.
+must then be reset with the core, because the parser takes the next flit as
+a header (section 6.1). The own charge is written again before the next
+FOLD, as before every FOLD.
 
 7. Registers
 ============
@@ -302,13 +321,16 @@ Offset   Register     Access  Bits     Field           Meaning
 0x004    CMD          WO      [1:0]    command         1 FOLD, 2 UNFOLD, 3 STOP, 0 refused. Reads
                                                        return 0.
 0x008    STATUS       RO      [1:0]    phase           0 IDLE, 1 FOLD, 2 SOLVE, 3 UNFOLD
-                              [2]      INGRESS_BUSY    an ingress packet in progress at a STOP is still
-                                                       being taken
+                              [2]      INGRESS_BUSY    set outside FOLD until every flit that
+                                                       ``net_in`` accepted has been added to the grid
+                                                       and counted, including whole packets that wait
+                                                       in the packet buffer at a STOP
                               [3]      UNFOLD_BUSY     an egress packet in progress at a STOP is still
                                                        being sent
                               [16:8]   blocks          number of blocks complete
-0x00C    SEQ          RW      [15:0]   SEQ             timestep sequence number, used from the next
-                                                       header on
+0x00C    SEQ          RW      [15:0]   SEQ             timestep sequence number, compared with each
+                                                       header as it enters the packet buffer, not as
+                                                       it leaves it
 0x010    ERROR        RW1C    [0]      MALFORMED       framing, code or slab error (section 6.2)
                               [1]      DUPLICATE       packet number already taken in this fold
                               [2]      STALE           sequence not equal to SEQ
@@ -325,7 +347,9 @@ Offset   Register     Access  Bits     Field           Meaning
                                                        included
 =======  ===========  ======  =======  ==============  ==================================================
 
-Every register resets to 0 on a core reset, except ID, and an APB reset
-alone changes no register. The FLITS counters wrap. Each access crosses into
-``clk`` by a four-phase request and acknowledge handshake, and the APB side
-raises no new request until it has seen the acknowledge fall.
+Bits outside the listed fields read 0 and are ignored on writes, so CMD
+takes only ``apb_pwdata[1:0]``. Every register resets to 0 on a core reset,
+except ID, and an APB reset alone changes no register. The FLITS counters
+wrap. Each access crosses into ``clk`` by a four-phase request and
+acknowledge handshake, and the APB side raises no new request until it has
+seen the acknowledge fall.

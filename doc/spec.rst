@@ -127,10 +127,13 @@ STOP       3      any phase       Enters IDLE. In FOLD the ingress port finishes
 =========  =====  ==============  ===================================================
 
 A command value of 0 is refused. FOLD and UNFOLD are also refused while
-STATUS.INGRESS_BUSY or STATUS.UNFOLD_BUSY is set, that is while a packet
-that was in progress at a STOP is still being taken or sent. Software that
-stops a fold waits for STATUS.INGRESS_BUSY to clear before it writes the
-grid, because the flits of that packet are still added.
+STATUS.INGRESS_BUSY or STATUS.UNFOLD_BUSY is set. INGRESS_BUSY is set
+outside FOLD until every flit that ``net_in`` accepted has been added to the
+grid and counted, including whole packets that wait in the packet buffer at
+a STOP. UNFOLD_BUSY is set outside UNFOLD while the unfold run that a STOP
+left is still sending its packet in progress. Software that stops a fold
+waits for STATUS.INGRESS_BUSY to clear before it writes the grid, because
+the flits of that fold are still added.
 
 FOLD moves to SOLVE by itself once every block is complete, and sets
 IRQ_STATUS.FOLD_DONE. UNFOLD moves to IDLE by itself once the last flit of
@@ -280,8 +283,7 @@ between the two and a flit is passed on without waiting for the rest of its
 packet. When a write and a read meet in one SRAM, the read waits one cycle.
 
 After a core reset the parser takes the next flit as a header. The network
-interface must therefore be reset with the core or restart the packet that
-was cut.
+interface must therefore be reset with the core.
 
 6.2 Packet checks
 -----------------
@@ -303,10 +305,12 @@ last later than the length     flits past the length       MALFORMED
                                dropped up to last
 =============================  ==========================  =====================
 
-A packet that is not dropped at its header marks its packet number as taken,
-even if it later turns out short. The flit after a flit with
-``net_in_last`` high is always taken as a header, so a wrong length never
-takes the next packet's header as payload.
+A header that meets several cases takes the first row that applies. The
+length of a packet dropped at its header is not checked. A packet that is
+not dropped at its header marks its packet number as taken, even if it later
+turns out short. The flit after a flit with ``net_in_last`` high is always
+taken as a header, so a wrong length never takes the next packet's header as
+payload.
 
 The FLITS register counts the payload flits added and the flits dropped
 (headers included) since the FOLD command.
@@ -315,12 +319,14 @@ The FLITS register counts the payload flits added and the flits dropped
 ===============
 
 Fold payload flits and solver requests share one pipeline into the grid.
-Each fold flit reads its two words, adds its eight values lane by lane and
-writes the sums back. A solver read reads the two words of its flit and
-returns them. A solver write writes them. The requests take effect in the
-order in which they enter the pipeline, exactly as if each completed before
-the next began. A solver request waiting at the pipeline's entry goes ahead
-of a waiting fold flit.
+Fold flits enter the pipeline in the order in which ``net_in`` accepted
+them, and after every solver request accepted at an earlier edge. Each fold
+flit reads its two words, adds its eight values lane by lane and writes the
+sums back. A solver read reads the two words of its flit and returns them. A
+solver write writes them. The requests take effect in the order in which
+they enter the pipeline, exactly as if each completed before the next began.
+A solver request waiting at the pipeline's entry goes ahead of a waiting
+fold flit.
 
 Lanes 0 to 3 add the word for the even bank and lanes 4 to 7 the word for
 the odd bank. Reads take priority at a bank, and a sum waits in its
@@ -615,17 +621,18 @@ other traffic contends.
 9. Solver port
 ==============
 
-A request is accepted when ``sol_req_valid`` and ``sol_req_ready`` are
-high. A read returns one ``sol_rsp`` beat, in request order, and the port
-holds ``sol_rsp_valid`` and ``sol_rsp_data`` until ``sol_rsp_ready``.
-Requests are accepted in IDLE, FOLD and SOLVE. A request is judged by the
-phase in the cycle in which it is accepted. A write accepted in FOLD changes
-nothing and sets the error bit SOLVER_WRITE. In UNFOLD, and while
-STATUS.UNFOLD_BUSY is set after a STOP, ``sol_req_ready`` is low. Because
-``sol_req_ready`` is registered, it falls one cycle after the phase changes
-to UNFOLD, and a request accepted in that cycle completes before the unfold
-walk reads the grid. A write accepted before the FOLD command is in the grid
-before the first fold flit reads it.
+A request is accepted when ``sol_req_valid`` and ``sol_req_ready`` are high.
+A read returns one ``sol_rsp`` beat, in request order, and the port holds
+``sol_rsp_valid`` and ``sol_rsp_data`` until ``sol_rsp_ready``. Requests are
+accepted in IDLE, FOLD and SOLVE. A request is judged by the phase in the
+cycle in which it is accepted, except that a request accepted in the cycle
+after the phase changes to UNFOLD is carried out as in SOLVE. A write
+accepted in FOLD changes nothing and sets the error bit SOLVER_WRITE. In
+UNFOLD, and while STATUS.UNFOLD_BUSY is set after a STOP, ``sol_req_ready``
+is low. Because ``sol_req_ready`` is registered, it falls one cycle after
+the phase changes to UNFOLD, and a request accepted in that cycle completes
+before the unfold walk reads the grid. A write accepted before the FOLD
+command is in the grid before the first fold flit reads it.
 
 A waiting solver request goes ahead of a waiting fold flit. A solver that
 issues a request in every cycle therefore holds the fold back, and the fold
@@ -650,8 +657,9 @@ first flit to the last, with no gap.
 The APB register file decodes ``apb_paddr[11:0]``. Every access takes at
 least one wait state. An access to an unmapped address, a write to a
 read-only register or a refused command ends with ``apb_pslverr``. An
-access while the core is in reset ends with ``apb_pslverr``. The registers
-are listed below.
+access while the core is in reset ends with ``apb_pslverr``, except one whose
+``apb_pready`` is already high when ``rst_n`` falls, which keeps its normal
+end. The registers are listed below.
 
 =======  ===========  ======  =============================================================
 Offset   Name         Access  Fields
@@ -672,7 +680,9 @@ Offset   Name         Access  Fields
 Every register resets to 0 on a core reset, except ID. An APB reset alone
 changes no register. A write-1-to-clear on the same edge as a new event
 leaves the bit set. Writing IRQ_STATUS[2] has no effect. SEQ may be written
-in any phase and is used from the next header on. The FLITS counters wrap.
+in any phase. It is compared with each header as it enters the packet
+buffer, not as it leaves it, so a new value is used from the next header
+on. The FLITS counters wrap.
 
 ``apb_irq`` is high while any bit of IRQ_STATUS is set with its enable. It
 follows a change within four ``pclk`` cycles.
@@ -739,12 +749,17 @@ While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_irq``
 are low. An APB reset alone leaves the core running. A command whose request
 already reached the core is carried out.
 
-A core reset during an APB access ends the access with ``apb_pslverr``. The
-APB side sees the core reset through a synchronizer that is asserted
-asynchronously, so it sees even a reset shorter than a ``pclk`` period, and
-then drops its request. After its reset the core carries out no request
-until it has seen the request low, so a request that was raised before or
-during the reset is never carried out after it. An access that ends with
+A core reset during an APB access ends the access with ``apb_pslverr``,
+except one whose ``apb_pready`` is already high when ``rst_n`` falls, which
+keeps its normal end. The APB side sees the core reset through a
+synchronizer that is asserted asynchronously, so it sees even a reset
+shorter than a ``pclk`` period, and then drops its request. Only the request
+register and the ready register read that synchronizer's output directly,
+and every other register of the APB side reads its registered copy, so a
+reset that falls close to a ``pclk`` edge cannot split one decision between
+two registers. After its reset the core carries out no request until it has
+seen the request low, so a request that was raised before or during the
+reset is never carried out after it. An access that ends with
 ``apb_pslverr`` because of a core reset may already have taken effect if the
 core carried it out before the reset. An access in the first ``pclk`` cycle
 after ``rst_n`` rises may still end with ``apb_pslverr``, for up to three
