@@ -49,6 +49,13 @@ survivors:
 	bash formal/run_bank_given.sh --bad build/bank_given_bad
 	bash formal/run_bank_given.sh build/bank_given
 
+# The APB register file with the core reset reaching each register on its
+# own, swept around the end of a read, after a spoiled copy fails
+.PHONY: race-check
+race-check:
+	bash tb/regs_race.sh --bad build/race_check_bad
+	bash tb/regs_race.sh build/race_check
+
 # The solver's port selection against the module before it, after a
 # spoiled copy fails
 .PHONY: solver-equiv
