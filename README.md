@@ -143,6 +143,7 @@ go under `build/`.
 | `make views-check` | reads each view back with the tool that uses it, after failing on a spoiled copy |
 | `make hold-report` | the final layout's hold buffers by path class and mode (`flow/hold_report.tcl`), a report |
 | `make gate-check`, `make survivors`, `make solver-equiv` | the root clock gate bench (each unit's gate closed while the unit is idle), the PDR proof for mutant survivor 95 and the solver port selection's equivalence proof, each after its planted fault |
+| `make race-check` | the APB register file synthesized with a copy of the core reset for each register that reads it, each copy on time or 100 ps late, and `rst_n` falling within 200 ps of the edge that ends a SEQ read, which must never end normally with wrong data, after a spoiled copy with the raw reset in the load enables fails |
 | `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make sram-lead`, `make check-floorplan` | the project's own checks; the first five each first show a planted fault failing, the floorplan rules run on the good databases only |
 
 `.ci/run` installs what it needs and calls `make test`.
