@@ -284,4 +284,4 @@ design-metrics: $(RESULTS)/6_final.odb
 # survivor and solver proofs, the flow through placement, the early sign-off and the
 # floorplan rules
 .PHONY: test
-test: bench gate-check survivors solver-equiv place early check-floorplan
+test: bench gate-check survivors solver-equiv race-check place early check-floorplan

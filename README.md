@@ -134,7 +134,7 @@ go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the root clock gate bench, the proof behind mutant survivor 95 and the solver port selection's equivalence proof, the flow through placement, early sign-off on the placed database, floorplan rules |
+| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the root clock gate bench, the proof behind mutant survivor 95, the solver port selection's equivalence proof, the register file's reset race check, the flow through placement, early sign-off on the placed database, floorplan rules |
 | `make signoff` | the flow from synthesis to GDS, the whole sign-off run (`signoff run signoff/hfe.toml`, both modes, SS, TT and FF), then the project's own checks; outside CI |
 | `make model` | the two Murphi models of the accumulator's ordering protocol, and the same with a planted fault, which must fail |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
