@@ -738,3 +738,119 @@ hold at SS met; port registers kept out of the lag; the idle and
 quarter-rate windows with the lag buffers under unit gates and about 580
 more hold cells; the share of flops behind gates; scan shift setup and
 the gates opened by ``scan_en``; reset recovery into a lagged register.
+
+9. Review of the STATUS busy flags and the APB reset cones
+==========================================================
+
+Two changes to sections 3, 11 and 12.2 were reviewed with only the
+requirements, the changed specification and interface, and the RTL change.
+STATUS.INGRESS_BUSY, and with it the refusal of FOLD and UNFOLD, is derived
+from every flit that ``net_in`` accepted and the tracker has not counted,
+and STATUS.UNFOLD_BUSY from the unfold run, instead of from the units'
+clock requests. In the APB register file the raw core reset reaches only
+the request and ready registers, so ``prdata_q`` loads on the acknowledge
+alone. The reviewer also ran the old and new register file equations
+through a random model of a reset that reaches each register at its own
+time: the old ones ended a read normally with the previous read's data in
+1,549 of 100,000 runs, the new ones in none. The findings and their
+dispositions follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-55
+     - If the tracker updated a block's count one edge before it
+       registered the report, neither the commit token nor the report
+       would cover that cycle, and a FOLD carried out there would take
+       the stopped fold's report into the new one.
+     - None
+     - No change. ``hfe_tracker`` registers ``done_valid`` on the edge
+       that updates the count, from the token and the count before it, so
+       the token is followed by the report with no cycle between.
+     - ``test=stop_refold``
+   * - DR-56
+     - A command carried out on the edge of the engine's own phase change
+       has no stated outcome. A STOP on the edge at which FOLD moves to
+       SOLVE could be read as lost.
+     - Low
+     - Open (documents). The RTL judges a command by the phase before
+       the edge that carries it out. STOP takes priority over the
+       engine's own change, so the phase becomes IDLE, and FOLD_DONE or
+       UNFOLD_DONE is set as the change would have set it.
+     - n/a
+   * - DR-57
+     - ``net_in_ready`` falls at the edge after the phase leaves FOLD,
+       by a STOP at a packet boundary as at the end of a fold, so a
+       header offered on that edge is taken although section 6.1 says
+       the port is low outside FOLD at a packet boundary.
+     - Low
+     - Open (documents). The header is handled as a packet that started
+       in FOLD, with INGRESS_BUSY set until its flits are counted. The
+       end of a fold is stated in the interface's timing table, the STOP
+       case is not.
+     - n/a
+   * - DR-58
+     - If the core's read data and error registers were cleared by the
+       core reset, a reset close to a ``pclk`` edge could still end an
+       access normally with the cleared value.
+     - None
+     - No change. ``rdata_q`` and ``error_q`` have no reset and hold
+       while the acknowledge is high.
+     - ``make race-check``
+   * - DR-59
+     - ``apb_pslverr`` can be high for one cycle before ``apb_pready``
+       when a reset meets an access that ends with an error.
+     - Low
+     - No change. Under APB the slave error is sampled only with
+       ``PREADY`` high. Taking the raw reset into ``pslverr_q`` would
+       split the end again.
+     - n/a
+   * - DR-60
+     - The INGRESS_BUSY rule speaks of flits added and counted, so it
+       never holds for the flits of a packet that is dropped, and it does
+       not name the block report or FLITS.
+     - Low
+     - Open (documents). The RTL clears the flag once a dropped packet's
+       last flit has been taken, and holds it through the report of a
+       block that the stopped fold completed.
+     - ``test=stop_refold``
+   * - DR-61
+     - UNFOLD_BUSY is also set for about a cycle after a STOP that meets
+       the walk armed but not started, when no packet is in progress.
+     - Low
+     - No change. No header is presented in that case, and the flag
+       clears within two cycles.
+     - n/a
+   * - DR-62
+     - Section 12.2 and the interface's reset table said that every APB
+       access during ``rst_n`` ends with ``apb_pslverr``, without the
+       exception for an access whose ``apb_pready`` is already high, and
+       section 12.2 named only two registers as readers of the raw reset
+       where its registered copy reads it too.
+     - Low
+     - Accepted. Both say an access that starts during the reset ends
+       with ``apb_pslverr``, and section 12.2 names the three readers.
+     - n/a
+   * - DR-63
+     - The line between a normal and an error end is given as exact to
+       the ``pclk`` edge, while in the netlist a reset inside the
+       register's setup window can give either.
+     - Low
+     - No change. Either end is allowed, and a normal end carries the
+       access's own data.
+     - ``make race-check``
+
+Cases worked that held: a STOP during FOLD with a packet in progress and
+FOLD retried at once, with and without solver reads slowing the
+accumulator and with whole packets waiting in the packet buffer; a STOP at
+a packet boundary; the engine's own change from FOLD to SOLVE with STATUS
+read in the adjacent cycles; a packet that had started at ``net_in`` when
+FOLD ended; ``rst_n`` falling before, at and after the edge that raises a
+request, while the core carries it out, just before and after the edge that
+sets ``apb_pready`` and while it is high, short resets included.

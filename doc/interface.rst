@@ -289,10 +289,10 @@ Reset           Minimum       During                                 After
 ``rst_n``       8 ``clk``     ``net_in_ready``, ``sol_req_ready``,   Phase IDLE. Every register is 0
 alone           cycles        ``net_out_valid``, ``sol_rsp_valid``   except ID. The tracker, the packet
                               and ``blk_done_valid`` low. An APB     map and every pipeline are cleared.
-                              access ends with ``apb_pslverr``.      The grid is kept, except that a grid
-                              ``apb_irq`` falls within four          write in progress (accepted, but not
-                              ``pclk`` cycles, because the           yet landed in its bank) may be lost.
-                              registers are cleared.                 Solver reads accepted before the
+                              access that starts meanwhile ends      The grid is kept, except that a grid
+                              with ``apb_pslverr``. ``apb_irq``      write in progress (accepted, but not
+                              falls within four ``pclk`` cycles,     yet landed in its bank) may be lost.
+                              because the registers are cleared.     Solver reads accepted before the
                                                                      reset get no response. The next
                                                                      ingress flit is taken as a header.
 ``presetn``     4 ``pclk``    ``apb_pready``, ``apb_pslverr`` and    No register is changed. The APB side

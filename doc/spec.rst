@@ -740,7 +740,7 @@ Reset        Minimum length               Reason
 
 While ``rst_n`` is low, ``net_in_ready``, ``sol_req_ready``,
 ``net_out_valid``, ``sol_rsp_valid`` and ``blk_done_valid`` are low, and an
-APB access ends with ``apb_pslverr``. A core reset returns the phase to IDLE
+APB access that starts meanwhile ends with ``apb_pslverr``. A core reset returns the phase to IDLE
 and clears the tracker, the packet map, the error bits and every pipeline.
 It leaves the grid contents, except that a grid write in progress may be
 lost.
@@ -753,17 +753,19 @@ A core reset during an APB access ends the access with ``apb_pslverr``,
 except one whose ``apb_pready`` is already high when ``rst_n`` falls, which
 keeps its normal end. The APB side sees the core reset through a
 synchronizer that is asserted asynchronously, so it sees even a reset
-shorter than a ``pclk`` period, and then drops its request. Only the request
-register and the ready register read that synchronizer's output directly,
-and every other register of the APB side reads its registered copy, so a
-reset that falls close to a ``pclk`` edge cannot split one decision between
-two registers. After its reset the core carries out no request until it has
-seen the request low, so a request that was raised before or during the
-reset is never carried out after it. An access that ends with
-``apb_pslverr`` because of a core reset may already have taken effect if the
-core carried it out before the reset. An access in the first ``pclk`` cycle
-after ``rst_n`` rises may still end with ``apb_pslverr``, for up to three
-``pclk`` cycles while the release passes the synchronizer.
+shorter than a ``pclk`` period, and then drops its request. The raw output
+of that synchronizer reaches only the request register, the ready register
+and its own registered copy, which the access's other registers read. A
+reset that falls close to a ``pclk`` edge therefore cannot split the end of
+an access between two registers, and a request raised at the edge at which
+the copy first shows the reset is dropped at the next edge. After its reset
+the core carries out no request until it has seen the request low, so a
+request that was raised before or during the reset is never carried out
+after it. An access that ends with ``apb_pslverr`` because of a core reset
+may already have taken effect if the core carried it out before the reset.
+An access in the first ``pclk`` cycle after ``rst_n`` rises may still end
+with ``apb_pslverr``, for up to three ``pclk`` cycles while the release
+passes the synchronizer.
 
 An APB reset alone clears the APB side's request. A request that the core
 had already taken is carried out, and its acknowledge is dropped when the
