@@ -297,6 +297,8 @@ module hfe_tb;
   int          ap_wait;
   longint      ap_setup_edge;
   longint      ap_end_edge;
+  longint      ap_request_edge;
+  int          ap_requests;
   logic        sp_pready;
   logic        sp_pslverr;
   logic        sp_irq;
@@ -622,6 +624,8 @@ module hfe_tb;
     ap_wait           = 0;
     ap_setup_edge     = 0;
     ap_end_edge       = 0;
+    ap_request_edge   = 0;
+    ap_requests       = 0;
     sp_pready         = 1'b0;
     sp_pslverr        = 1'b0;
     sp_irq            = 1'b0;
@@ -1243,6 +1247,9 @@ module hfe_tb;
       AP_SETUP: begin
         ap_state = AP_ACCESS;
         ap_wait  = 0;
+        // clk edges seen at the pclk edge that ends the setup phase
+        ap_request_edge = cycle;
+        ap_requests++;
         if (!sp_presetn) begin
           apb_finish(1'b1);
         end
@@ -1543,9 +1550,8 @@ module hfe_tb;
     wait_solver_idle(where);
   endtask
 
-  // FOLD command with the bench's tracker and fold base cleared
-  task automatic fold_command(input int first);
-    wait_solver_idle("before FOLD");
+  // Bench tracker and fold base for a new fold
+  task automatic fold_prepare(input int first);
     tracker_clear();
     for (int a = 0; a < GRID_FLITS; a++) begin
       fold_base[a] = shadow[a];
@@ -1554,6 +1560,12 @@ module hfe_tb;
     first_accept_edge = -1;
     entries_accepted  = 0;
     payload_accepted  = 0;
+  endtask
+
+  // FOLD command with the bench's tracker and fold base cleared
+  task automatic fold_command(input int first);
+    wait_solver_idle("before FOLD");
+    fold_prepare(first);
     command(CMD_FOLD, 1'b1);
   endtask
 
@@ -1603,7 +1615,7 @@ module hfe_tb;
     wait_quiet(64);
   endtask
 
-  task automatic start_unfold(input int mode, input logic [15:0] seq);
+  task automatic unfold_prepare(input int mode, input logic [15:0] seq);
     out_mode       = mode;
     out_seq        = seq;
     out_count      = 0;
@@ -1613,6 +1625,10 @@ module hfe_tb;
     out_expect     = 1'b1;
     chk_out_idle   = 1'b0;
     out_stalled    = 1'b0;
+  endtask
+
+  task automatic start_unfold(input int mode, input logic [15:0] seq);
+    unfold_prepare(mode, seq);
     command(CMD_UNFOLD, 1'b1);
     chk_req_ready_low = out_count < OUT_FLITS;
   endtask
