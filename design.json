@@ -75,7 +75,8 @@
       "+test=hazard",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=stop_refold"
     ]
   },
   "spec": "doc/spec.rst",

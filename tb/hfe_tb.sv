@@ -2637,6 +2637,245 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // test=stop_refold: FOLD after a STOP with flits still in flight
+  // ------------------------------------------------------------------
+
+  // Edges from the request of the first FOLD attempt to the edge that
+  // takes the stopped packet's last flit. They span the 13-cycle
+  // block-complete latency, so that the flit can still be uncounted when
+  // the FOLD is carried out.
+  localparam int REFOLD_TRIES  = 6;
+  localparam int REFOLD_OFFSET [REFOLD_TRIES] = '{-12, -10, -8, -6, -4, -2};
+
+  // Edges from the request of the first FOLD attempt to the end of the
+  // solver reads that hold packets in the packet buffer. They are spread
+  // so that the buffer empties on either side of the first attempt.
+  localparam int BUFFERED_TRIES = 5;
+  localparam int BUFFERED_OFFSET [BUFFERED_TRIES] = '{-48, -40, -32, -24, -16};
+
+  // solver reads start this many flits before the STOP boundary
+  localparam int BUFFER_FILL     = 110;
+  localparam int REFOLD_ATTEMPTS = 16;
+  localparam int BLOCK_LATENCY   = 13;
+
+  longint refold_request [REFOLD_ATTEMPTS];
+  int     refold_attempts;
+  bit     refold_accepted;
+  bit     refold_busy;
+  longint request_spacing;
+  bit     flooding;
+  int     late_attempts;
+  int     late_refused;
+  int     buffered_refused;
+
+  function automatic int interior_flit();
+    return ((4 + rand_below(24)) << 5) | ((4 + rand_below(8)) << 1) | rand_below(2);
+  endfunction
+
+  // STOP, then FOLD again after every apb_pslverr
+  task automatic refold_sequence();
+    logic [31:0] unused;
+    bit          err;
+    apb_access(1'b1, REG_CMD, CMD_STOP, unused, err);
+    if (err) begin
+      fail("STOP in FOLD ends with apb_pslverr");
+    end
+    refold_attempts = 0;
+    err = 1'b1;
+    while (err && refold_attempts < REFOLD_ATTEMPTS) begin
+      apb_access(1'b1, REG_CMD, CMD_FOLD, unused, err);
+      refold_request[refold_attempts] = ap_request_edge;
+      refold_attempts++;
+    end
+    refold_accepted = !err;
+    refold_busy     = 1'b0;
+  endtask
+
+  // Every flit of the fold but its last one is in, and the fold must wait
+  // for it. The reads run back to back to measure their spacing.
+  task automatic check_held(input string where);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] flits;
+    longint      first;
+    wait_quiet(64);
+    reg_read(REG_STATUS, status);
+    first = ap_request_edge;
+    reg_read(REG_IRQ_STATUS, irq);
+    request_spacing = ap_request_edge - first;
+    reg_read(REG_FLITS, flits);
+    if (status !== 32'((BLOCKS - 1) << 8 | PH_FOLD)) begin
+      fail($sformatf("%s: STATUS reads %h with the last flit held, expected %h", where, status,
+                     32'((BLOCKS - 1) << 8 | PH_FOLD)));
+    end
+    if (blk_reports != BLOCKS - 1) begin
+      fail($sformatf("%s: %0d blocks reported on blk_done with the last flit held", where,
+                     blk_reports));
+    end
+    if (irq[0]) begin
+      fail($sformatf("%s: FOLD_DONE set with the last flit held", where));
+    end
+    if (flits !== 32'(payload_accepted)) begin
+      fail($sformatf("%s: FLITS reads %h, expected %h", where, flits, 32'(payload_accepted)));
+    end
+    check_blocks(where);
+  endtask
+
+  // STOP with a packet or the packet buffer still busy, and FOLD until it
+  // is accepted. The held last flit of the open packet is released, or the
+  // solver reads end, `offset` edges from the request of the first FOLD
+  // attempt.
+  task automatic refold(input int offset, input bit buffered, input string where);
+    int     base;
+    longint target;
+    longint taken;
+    int     since;
+    base        = ap_requests;
+    refold_busy = 1'b1;
+    fork
+      refold_sequence();
+    join_none
+    while (ap_requests == base) begin
+      @(tick);
+    end
+    target = ap_request_edge + request_spacing + offset;
+    while (cycle < target - 2) begin
+      @(tick);
+    end
+    if (buffered) begin
+      flooding = 1'b0;
+    end else begin
+      in_limit++;
+    end
+    while (refold_busy) begin
+      @(tick);
+    end
+    if (!refold_accepted) begin
+      fail($sformatf("%s: FOLD refused %0d times after STOP", where, refold_attempts));
+      finish_run();
+    end
+    if (in_idx != in_limit) begin
+      fail($sformatf("%s: FOLD accepted with the stopped packet at flit %0d of %0d", where,
+                     in_idx, in_limit));
+    end
+
+    if (buffered) begin
+      buffered_refused += refold_attempts - 1;
+      $display("%s: solver stopped %0d edges from the first FOLD request, FOLD accepted at attempt %0d",
+               where, int'(target - refold_request[0]), refold_attempts);
+    end else begin
+      taken = acc_edge[in_limit - 1];
+      for (int k = 0; k < refold_attempts; k++) begin
+        since = int'(refold_request[k] - taken);
+        if (since >= 0 && since < BLOCK_LATENCY) begin
+          late_attempts++;
+          late_refused += (k < refold_attempts - 1) ? 1 : 0;
+        end
+      end
+      $display("%s: last flit taken %0d edges from the first FOLD request, FOLD accepted at attempt %0d",
+               where, int'(taken - refold_request[0]), refold_attempts);
+    end
+    wait_solver_idle(where);
+    check_blocks(where);
+
+    // new fold, nothing of the stopped one counted
+    fold_prepare(0);
+    for (int i = 0; i < stream_total; i++) begin
+      acc_edge[i] = -1;
+    end
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'(PH_FOLD), {where, ": STATUS after FOLD"});
+    reg_expect(REG_FLITS, 32'hFFFF_FFFF, 32'h0, {where, ": FLITS after FOLD"});
+  endtask
+
+  task automatic test_stop_refold();
+    logic [31:0] unused;
+    int          boundary;
+    longint      first;
+    load_param("workload");
+    load_stream("workload");
+    load_grid("workload_charge", 1'b1);
+    bring_up(16'(param[1]), 32'h0);
+    if (!meta_added(meta_of(stream_total - 1)) || !meta_last(meta_of(stream_total - 1))) begin
+      fail("workload stream does not end in a payload flit");
+      finish_run();
+    end
+    late_attempts    = 0;
+    late_refused     = 0;
+    buffered_refused = 0;
+    flooding         = 1'b0;
+    reg_read(REG_ID, unused);
+    first = ap_request_edge;
+    reg_read(REG_ID, unused);
+    request_spacing = ap_request_edge - first;
+
+    // The own charge is written once, and the bench copy follows every fold
+    write_grid("own charge");
+    start_ingress(0, 0, IN_OFF);
+    fold_command(0);
+
+    // STOP at the boundary before the last packet, after a solver read in
+    // every cycle has slowed the accumulator and filled the packet buffer
+    boundary = 0;
+    for (int i = 0; i < stream_total - 1; i++) begin
+      if (meta_last(meta_of(i))) begin
+        boundary = i + 1;
+      end
+    end
+    for (int t = 0; t < BUFFERED_TRIES; t++) begin
+      start_ingress(0, boundary, IN_FULL);
+      wait_ingress(boundary - BUFFER_FILL, 20000, $sformatf("fold before buffered stop %0d", t));
+      flooding = 1'b1;
+      fork
+        while (flooding) begin
+          if (rq_tail - rq_head < 4) begin
+            push_request(RQ_READ_FOLD, interior_flit(), '0);
+          end
+          @(tick);
+        end
+      join_none
+      wait_ingress(boundary, 4000, $sformatf("packets before buffered stop %0d", t));
+      wait_clk(8);
+      refold(BUFFERED_OFFSET[t], 1'b1, $sformatf("stop_refold: buffered stop %0d", t));
+    end
+
+    // STOP with the last flit of the fold held, that flit landing at steps
+    // across the first FOLD attempt. A flit of the stopped fold counted in
+    // the next one shows as a block reported early or a fold ended early.
+    start_ingress(0, stream_total - 1, IN_FULL);
+    wait_ingress(stream_total - 1, 20000, "fold after the buffered stops");
+    check_held("fold after the buffered stops");
+    for (int t = 0; t < REFOLD_TRIES; t++) begin
+      refold(REFOLD_OFFSET[t], 1'b0, $sformatf("stop_refold: stop %0d", t));
+      start_ingress(0, stream_total - 1, IN_FULL);
+      wait_ingress(stream_total - 1, 20000, $sformatf("fold after stop %0d", t));
+      check_held($sformatf("fold after stop %0d", t));
+    end
+
+    // last fold completed by its held flit
+    in_limit = stream_total;
+    wait_phase(PH_SOLVE, 40, "last fold");
+    wait_quiet(64);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'(BLOCKS << 8 | PH_SOLVE), "STATUS after the last fold");
+    reg_expect(REG_FLITS, 32'hFFFF_FFFF, 32'(payload_accepted), "FLITS after the last fold");
+    if (blk_reports != BLOCKS) begin
+      fail($sformatf("last fold: %0d blocks reported on blk_done", blk_reports));
+    end
+    check_blocks("last fold");
+    read_grid(RQ_READ_SHADOW, "grid after the last fold");
+
+    $display("stop_refold: %0d FOLD attempts within %0d edges of the stopped packet's last flit, %0d refused",
+             late_attempts, BLOCK_LATENCY, late_refused);
+    $display("stop_refold: %0d FOLD attempts refused after a STOP with packets buffered",
+             buffered_refused);
+    if (late_attempts == 0) begin
+      fail("no FOLD attempt came while the stopped packet's last flit could be in flight");
+    end
+    if (buffered_refused == 0) begin
+      fail("no FOLD attempt was refused after a STOP with packets buffered");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2646,7 +2885,7 @@ module hfe_tb;
     return name == "workload" || name == "banked" || name == "latency" || name == "quarter"
         || name == "unfold" || name == "solver" || name == "apb" || name == "errors"
         || name == "hazard" || name == "reset_core" || name == "reset_apb"
-        || name == "reset_both";
+        || name == "reset_both" || name == "stop_refold";
   endfunction
 
   initial begin : main
@@ -2782,6 +3021,15 @@ module hfe_tb;
     wait (started);
     if (test_name == "reset_both") begin
       test_reset_both();
+      wait_clk(20);
+      finish_run();
+    end
+  end
+
+  initial begin : run_stop_refold
+    wait (started);
+    if (test_name == "stop_refold") begin
+      test_stop_refold();
       wait_clk(20);
       finish_run();
     end
