@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=stop_refold"
+      "+test=stop_refold",
+      "+test=status_edges"
     ]
   },
   "spec": "doc/spec.rst",

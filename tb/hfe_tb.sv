@@ -2876,6 +2876,305 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // test=status_edges: STATUS and commands at the engine's phase changes
+  // ------------------------------------------------------------------
+
+  localparam int BURST_READS = 12;
+  localparam int BURST_SLOT  = 6;
+  localparam int EDGE_SOLVE  = 0;
+  localparam int EDGE_IDLE   = 1;
+  localparam int EDGE_ROUNDS = 10;
+
+  // Offsets at which the slot's read first shows the new phase, in clk
+  // edges from the slot's request to the edge that takes the held flit.
+  // The search starts there and still finds the change if the latencies
+  // move.
+  localparam int EDGE_START [2] = '{-11, 1};
+
+  int          edge_low [2];
+  int          edge_high [2];
+  int          edge_step [2];
+  bit          edge_probed [2];
+  bit          edge_newer [2];
+  int          edge_commands [2];
+  int          edge_seen [2];
+  int          edge_offsets [2][BURST_READS * EDGE_ROUNDS];
+  logic [31:0] burst_data [BURST_READS];
+  bit          burst_err [BURST_READS];
+  longint      burst_request [BURST_READS];
+  bit          burst_busy;
+
+  function automatic string edge_name(input int edge_index);
+    return edge_index == EDGE_SOLVE ? "change to SOLVE" : "change to IDLE";
+  endfunction
+
+  function automatic string after_change(input int cycles);
+    if (cycles == 0) begin
+      return "in the cycle of the change";
+    end
+    return $sformatf("%0d cycles after the change", cycles);
+  endfunction
+
+  // The phase changes between the offsets edge_low (new phase seen) and
+  // edge_high (old phase seen), and is found when they are adjacent
+  function automatic bit edge_found(input int edge_index);
+    return edge_high[edge_index] - edge_low[edge_index] == 1;
+  endfunction
+
+  function automatic int edge_next(input int edge_index);
+    int half;
+    int step;
+    if (!edge_probed[edge_index]) begin
+      return EDGE_START[edge_index];
+    end
+    half = (edge_high[edge_index] - edge_low[edge_index]) / 2;
+    step = edge_step[edge_index] < half ? edge_step[edge_index] : half;
+    return edge_newer[edge_index] ? edge_low[edge_index] + step : edge_high[edge_index] - step;
+  endfunction
+
+  task automatic status_burst(input int command_value);
+    for (int n = 0; n < BURST_READS; n++) begin
+      if (n == BURST_SLOT && command_value != 0) begin
+        apb_access(1'b1, REG_CMD, 32'(command_value), burst_data[n], burst_err[n]);
+      end else begin
+        apb_access(1'b0, REG_STATUS, 32'h0, burst_data[n], burst_err[n]);
+      end
+      burst_request[n] = ap_request_edge;
+    end
+    burst_busy = 1'b0;
+  endtask
+
+  // Twelve accesses back to back, and the held flit released so that it
+  // is taken `offset` edges from the request of the slot access
+  task automatic edge_burst(input int edge_index, input int offset, input int command_value,
+                            output longint taken);
+    int     base;
+    longint previous;
+    longint target;
+    base       = ap_requests;
+    burst_busy = 1'b1;
+    fork
+      status_burst(command_value);
+    join_none
+    while (ap_requests < base + BURST_SLOT - 1) begin
+      @(tick);
+    end
+    previous = ap_request_edge;
+    while (ap_requests < base + BURST_SLOT) begin
+      @(tick);
+    end
+    target = 2 * ap_request_edge - previous + offset;
+    while (cycle < target - 2) begin
+      @(tick);
+    end
+    if (edge_index == EDGE_SOLVE) begin
+      in_limit = stream_total;
+    end else begin
+      out_hold_final = 1'b0;
+    end
+    while (burst_busy) begin
+      @(tick);
+    end
+    taken = edge_index == EDGE_SOLVE ? acc_edge[stream_total - 1] : out_last_edge;
+  endtask
+
+  // Every read shows the old phase or the new one, with no busy flag, and
+  // narrows the offset of the change. A slot command that came at or after
+  // the change counts as tried, and must be carried out.
+  task automatic edge_check(input int edge_index, input longint taken, input int command_value,
+                            output bit tried, output bit carried);
+    string       command_name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] command_value_seen;
+    logic [31:0] expect_value;
+    int          offset;
+    bit          newer;
+    if (edge_index == EDGE_SOLVE) begin
+      old_value          = 32'((BLOCKS - 1) << 8 | PH_FOLD);
+      new_value          = 32'(BLOCKS << 8 | PH_SOLVE);
+      command_value_seen = 32'(BLOCKS << 8 | PH_UNFOLD);
+    end else begin
+      old_value          = 32'(BLOCKS << 8 | PH_UNFOLD);
+      new_value          = 32'(BLOCKS << 8 | PH_IDLE);
+      command_value_seen = 32'(PH_FOLD);
+    end
+    command_name = command_value == CMD_FOLD ? "FOLD" : "UNFOLD";
+    tried   = 1'b0;
+    carried = 1'b0;
+    for (int n = 0; n < BURST_READS; n++) begin
+      offset = int'(taken - burst_request[n]);
+      if (n == BURST_SLOT && command_value != 0) begin
+        if (offset > edge_low[edge_index]) begin
+          $display("status_edges: %s, %s at offset %0d came before the change",
+                   edge_name(edge_index), command_name, offset);
+        end else if (burst_err[n]) begin
+          tried = 1'b1;
+          fail($sformatf("%s: %s ends with apb_pslverr %s", edge_name(edge_index), command_name,
+                         after_change(edge_low[edge_index] - offset)));
+        end else begin
+          tried   = 1'b1;
+          carried = 1'b1;
+          $display("status_edges: %s, %s carried out %s", edge_name(edge_index), command_name,
+                   after_change(edge_low[edge_index] - offset));
+        end
+        continue;
+      end
+      if (burst_err[n]) begin
+        fail($sformatf("%s: STATUS read %0d ends with apb_pslverr", edge_name(edge_index), n));
+        continue;
+      end
+      newer        = burst_data[n][1:0] != old_value[1:0];
+      expect_value = !newer ? old_value : (carried ? command_value_seen : new_value);
+      // STATUS may count the last block a cycle before the phase changes
+      if (edge_index == EDGE_SOLVE && !newer && burst_data[n] === 32'(BLOCKS << 8 | PH_FOLD)) begin
+        expect_value = burst_data[n];
+      end
+      if (burst_data[n] !== expect_value) begin
+        fail($sformatf("%s: STATUS read %0d at offset %0d is %h, expected %h",
+                       edge_name(edge_index), n, offset, burst_data[n], expect_value));
+      end
+      if (newer) begin
+        edge_low[edge_index] = offset > edge_low[edge_index] ? offset : edge_low[edge_index];
+        edge_offsets[edge_index][edge_seen[edge_index]] = offset;
+        edge_seen[edge_index]++;
+      end else begin
+        edge_high[edge_index] = offset < edge_high[edge_index] ? offset : edge_high[edge_index];
+      end
+      if (n == BURST_SLOT) begin
+        edge_probed[edge_index] = 1'b1;
+        edge_newer[edge_index]  = newer;
+        edge_step[edge_index]   = 2 * edge_step[edge_index];
+      end
+    end
+    if (edge_low[edge_index] >= edge_high[edge_index]) begin
+      fail($sformatf("%s: STATUS shows the new phase at offset %0d and the old one at %0d",
+                     edge_name(edge_index), edge_low[edge_index], edge_high[edge_index]));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_status_edges();
+    longint taken;
+    int     offset;
+    int     command_value;
+    bit     tried;
+    bit     carried;
+    bit     folding;
+    int     landed;
+    int     following;
+    longint limit;
+    load_param("workload");
+    load_stream("workload");
+    bring_up(16'(param[1]), 32'h0);
+    for (int e = 0; e < 2; e++) begin
+      edge_low[e]      = -1000;
+      edge_high[e]     = 1000;
+      edge_step[e]     = 1;
+      edge_probed[e]   = 1'b0;
+      edge_newer[e]    = 1'b0;
+      edge_commands[e] = 0;
+      edge_seen[e]     = 0;
+    end
+
+    // Grid contents are not checked, so the own charge is not written
+    folding = 1'b0;
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      if (edge_commands[EDGE_SOLVE] == 2 && edge_commands[EDGE_IDLE] == 2) begin
+        break;
+      end
+
+      // fold, its last flit held
+      if (!folding) begin
+        start_ingress(0, stream_total - 1, IN_OFF);
+        fold_command(0);
+      end
+      start_ingress(0, stream_total - 1, IN_FULL);
+      wait_ingress(stream_total - 1, 20000, "fold with its last flit held");
+      wait_quiet(64);
+
+      // change to SOLVE, once located with UNFOLD in its first two cycles
+      command_value = 0;
+      offset        = edge_next(EDGE_SOLVE);
+      if (edge_found(EDGE_SOLVE) && edge_commands[EDGE_SOLVE] < 2) begin
+        command_value = CMD_UNFOLD;
+        offset        = edge_low[EDGE_SOLVE] - edge_commands[EDGE_SOLVE];
+        unfold_prepare(OUT_FRAME, 16'(param[1]));
+      end
+      out_ready_mode = RDY_HIGH;
+      out_hold_final = 1'b1;
+      edge_burst(EDGE_SOLVE, offset, command_value, taken);
+      edge_check(EDGE_SOLVE, taken, command_value, tried, carried);
+      edge_commands[EDGE_SOLVE] += tried ? 1 : 0;
+      if (blk_reports != BLOCKS) begin
+        fail($sformatf("fold end: %0d blocks reported on blk_done", blk_reports));
+      end
+      check_blocks("fold end");
+      if (carried) begin
+        chk_req_ready_low = out_count < OUT_FLITS;
+      end else begin
+        start_unfold(OUT_FRAME, 16'(param[1]));
+      end
+
+      // unfold, its last flit held
+      limit = cycle + 8000;
+      while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
+        @(tick);
+      end
+      if (out_count != OUT_FLITS - 1) begin
+        fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
+        finish_run();
+      end
+
+      // change to IDLE, once located with FOLD in its first two cycles
+      command_value = 0;
+      offset        = edge_next(EDGE_IDLE);
+      if (edge_found(EDGE_IDLE) && edge_commands[EDGE_IDLE] < 2) begin
+        command_value = CMD_FOLD;
+        offset        = edge_low[EDGE_IDLE] - edge_commands[EDGE_IDLE];
+        fold_prepare(0);
+      end
+      edge_burst(EDGE_IDLE, offset, command_value, taken);
+      edge_check(EDGE_IDLE, taken, command_value, tried, carried);
+      edge_commands[EDGE_IDLE] += tried ? 1 : 0;
+      if (out_count != OUT_FLITS) begin
+        fail($sformatf("unfold ends after %0d flits", out_count));
+      end
+      out_expect   = 1'b0;
+      chk_out_idle = 1'b1;
+      folding      = carried;
+    end
+    if (folding) begin
+      command(CMD_STOP, 1'b1);
+    end
+    phase_expect(PH_IDLE, "phase at the end");
+
+    // every change met by a read in its own cycle
+    for (int e = 0; e < 2; e++) begin
+      if (!edge_found(e)) begin
+        fail($sformatf("%s: not located, offsets %0d to %0d still open", edge_name(e),
+                       edge_low[e], edge_high[e]));
+        continue;
+      end
+      landed    = 0;
+      following = 0;
+      for (int k = 0; k < edge_seen[e]; k++) begin
+        landed    += edge_offsets[e][k] == edge_low[e] ? 1 : 0;
+        following += edge_offsets[e][k] == edge_low[e] - 1 ? 1 : 0;
+      end
+      $display("status_edges: %s at offset %0d, %0d reads in its cycle and %0d in the next, %0d commands tried there",
+               edge_name(e), edge_low[e], landed, following, edge_commands[e]);
+      if (landed == 0) begin
+        fail($sformatf("%s: no STATUS read in the cycle of the change", edge_name(e)));
+      end
+      if (edge_commands[e] < 2) begin
+        fail($sformatf("%s: command tried in %0d of its two cycles", edge_name(e),
+                       edge_commands[e]));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2885,7 +3184,7 @@ module hfe_tb;
     return name == "workload" || name == "banked" || name == "latency" || name == "quarter"
         || name == "unfold" || name == "solver" || name == "apb" || name == "errors"
         || name == "hazard" || name == "reset_core" || name == "reset_apb"
-        || name == "reset_both" || name == "stop_refold";
+        || name == "reset_both" || name == "stop_refold" || name == "status_edges";
   endfunction
 
   initial begin : main
@@ -3030,6 +3329,15 @@ module hfe_tb;
     wait (started);
     if (test_name == "stop_refold") begin
       test_stop_refold();
+      wait_clk(20);
+      finish_run();
+    end
+  end
+
+  initial begin : run_status_edges
+    wait (started);
+    if (test_name == "status_edges") begin
+      test_status_edges();
       wait_clk(20);
       finish_run();
     end
