@@ -2912,6 +2912,9 @@ module hfe_tb;
     if (cycles == 0) begin
       return "in the cycle of the change";
     end
+    if (cycles == 1) begin
+      return "one cycle after the change";
+    end
     return $sformatf("%0d cycles after the change", cycles);
   endfunction
 
@@ -3162,7 +3165,7 @@ module hfe_tb;
         landed    += edge_offsets[e][k] == edge_low[e] ? 1 : 0;
         following += edge_offsets[e][k] == edge_low[e] - 1 ? 1 : 0;
       end
-      $display("status_edges: %s at offset %0d, %0d reads in its cycle and %0d in the next, %0d commands tried there",
+      $display("status_edges: %s at offset %0d, STATUS reads in its cycle %0d, in the next %0d, commands tried %0d",
                edge_name(e), edge_low[e], landed, following, edge_commands[e]);
       if (landed == 0) begin
         fail($sformatf("%s: no STATUS read in the cycle of the change", edge_name(e)));
