@@ -75,9 +75,7 @@
       "+test=hazard",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
-      "+test=stop_refold",
-      "+test=status_edges"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2637,7 +2637,7 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // test=stop_refold: FOLD after a STOP with flits still in flight
+  // stop_refold, run after test=errors: FOLD after a STOP with flits in flight
   // ------------------------------------------------------------------
 
   // Edges from the request of the first FOLD attempt to the edge that
@@ -2876,7 +2876,7 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // test=status_edges: STATUS and commands at the engine's phase changes
+  // status_edges, run after test=apb: STATUS and commands at phase changes
   // ------------------------------------------------------------------
 
   localparam int BURST_READS = 12;
@@ -3279,6 +3279,8 @@ module hfe_tb;
     if (test_name == "apb") begin
       test_apb();
       wait_clk(20);
+      test_status_edges();
+      wait_clk(20);
       finish_run();
     end
   end
@@ -3287,6 +3289,8 @@ module hfe_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
+      wait_clk(20);
+      test_stop_refold();
       wait_clk(20);
       finish_run();
     end
