@@ -297,6 +297,8 @@ module hfe_tb;
   int          ap_wait;
   longint      ap_setup_edge;
   longint      ap_end_edge;
+  longint      ap_request_edge;
+  int          ap_requests;
   logic        sp_pready;
   logic        sp_pslverr;
   logic        sp_irq;
@@ -622,6 +624,8 @@ module hfe_tb;
     ap_wait           = 0;
     ap_setup_edge     = 0;
     ap_end_edge       = 0;
+    ap_request_edge   = 0;
+    ap_requests       = 0;
     sp_pready         = 1'b0;
     sp_pslverr        = 1'b0;
     sp_irq            = 1'b0;
@@ -1243,6 +1247,9 @@ module hfe_tb;
       AP_SETUP: begin
         ap_state = AP_ACCESS;
         ap_wait  = 0;
+        // clk edges seen at the pclk edge that ends the setup phase
+        ap_request_edge = cycle;
+        ap_requests++;
         if (!sp_presetn) begin
           apb_finish(1'b1);
         end
@@ -1543,9 +1550,8 @@ module hfe_tb;
     wait_solver_idle(where);
   endtask
 
-  // FOLD command with the bench's tracker and fold base cleared
-  task automatic fold_command(input int first);
-    wait_solver_idle("before FOLD");
+  // Bench tracker and fold base for a new fold
+  task automatic fold_prepare(input int first);
     tracker_clear();
     for (int a = 0; a < GRID_FLITS; a++) begin
       fold_base[a] = shadow[a];
@@ -1554,6 +1560,12 @@ module hfe_tb;
     first_accept_edge = -1;
     entries_accepted  = 0;
     payload_accepted  = 0;
+  endtask
+
+  // FOLD command with the bench's tracker and fold base cleared
+  task automatic fold_command(input int first);
+    wait_solver_idle("before FOLD");
+    fold_prepare(first);
     command(CMD_FOLD, 1'b1);
   endtask
 
@@ -1603,7 +1615,7 @@ module hfe_tb;
     wait_quiet(64);
   endtask
 
-  task automatic start_unfold(input int mode, input logic [15:0] seq);
+  task automatic unfold_prepare(input int mode, input logic [15:0] seq);
     out_mode       = mode;
     out_seq        = seq;
     out_count      = 0;
@@ -1613,6 +1625,10 @@ module hfe_tb;
     out_expect     = 1'b1;
     chk_out_idle   = 1'b0;
     out_stalled    = 1'b0;
+  endtask
+
+  task automatic start_unfold(input int mode, input logic [15:0] seq);
+    unfold_prepare(mode, seq);
     command(CMD_UNFOLD, 1'b1);
     chk_req_ready_low = out_count < OUT_FLITS;
   endtask
@@ -2621,6 +2637,547 @@ module hfe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // stop_refold, run after test=errors: FOLD after a STOP with flits in flight
+  // ------------------------------------------------------------------
+
+  // Edges from the request of the first FOLD attempt to the edge that
+  // takes the stopped packet's last flit. They span the 13-cycle
+  // block-complete latency, so that the flit can still be uncounted when
+  // the FOLD is carried out.
+  localparam int REFOLD_TRIES  = 6;
+  localparam int REFOLD_OFFSET [REFOLD_TRIES] = '{-12, -10, -8, -6, -4, -2};
+
+  // Edges from the request of the first FOLD attempt to the end of the
+  // solver reads that hold packets in the packet buffer. They are spread
+  // so that the buffer empties on either side of the first attempt.
+  localparam int BUFFERED_TRIES = 5;
+  localparam int BUFFERED_OFFSET [BUFFERED_TRIES] = '{-48, -40, -32, -24, -16};
+
+  // solver reads start this many flits before the STOP boundary
+  localparam int BUFFER_FILL     = 110;
+  localparam int REFOLD_ATTEMPTS = 16;
+  localparam int BLOCK_LATENCY   = 13;
+
+  longint refold_request [REFOLD_ATTEMPTS];
+  int     refold_attempts;
+  bit     refold_accepted;
+  bit     refold_busy;
+  longint request_spacing;
+  bit     flooding;
+  int     late_attempts;
+  int     late_refused;
+  int     buffered_refused;
+
+  function automatic int interior_flit();
+    return ((4 + rand_below(24)) << 5) | ((4 + rand_below(8)) << 1) | rand_below(2);
+  endfunction
+
+  // STOP, then FOLD again after every apb_pslverr
+  task automatic refold_sequence();
+    logic [31:0] unused;
+    bit          err;
+    apb_access(1'b1, REG_CMD, CMD_STOP, unused, err);
+    if (err) begin
+      fail("STOP in FOLD ends with apb_pslverr");
+    end
+    refold_attempts = 0;
+    err = 1'b1;
+    while (err && refold_attempts < REFOLD_ATTEMPTS) begin
+      apb_access(1'b1, REG_CMD, CMD_FOLD, unused, err);
+      refold_request[refold_attempts] = ap_request_edge;
+      refold_attempts++;
+    end
+    refold_accepted = !err;
+    refold_busy     = 1'b0;
+  endtask
+
+  // Every flit of the fold but its last one is in, and the fold must wait
+  // for it. The reads run back to back to measure their spacing.
+  task automatic check_held(input string where);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] flits;
+    longint      first;
+    wait_quiet(64);
+    reg_read(REG_STATUS, status);
+    first = ap_request_edge;
+    reg_read(REG_IRQ_STATUS, irq);
+    request_spacing = ap_request_edge - first;
+    reg_read(REG_FLITS, flits);
+    if (status !== 32'((BLOCKS - 1) << 8 | PH_FOLD)) begin
+      fail($sformatf("%s: STATUS reads %h with the last flit held, expected %h", where, status,
+                     32'((BLOCKS - 1) << 8 | PH_FOLD)));
+    end
+    if (blk_reports != BLOCKS - 1) begin
+      fail($sformatf("%s: %0d blocks reported on blk_done with the last flit held", where,
+                     blk_reports));
+    end
+    if (irq[0]) begin
+      fail($sformatf("%s: FOLD_DONE set with the last flit held", where));
+    end
+    if (flits !== 32'(payload_accepted)) begin
+      fail($sformatf("%s: FLITS reads %h, expected %h", where, flits, 32'(payload_accepted)));
+    end
+    check_blocks(where);
+  endtask
+
+  // STOP with a packet or the packet buffer still busy, and FOLD until it
+  // is accepted. The held last flit of the open packet is released, or the
+  // solver reads end, `offset` edges from the request of the first FOLD
+  // attempt.
+  task automatic refold(input int offset, input bit buffered, input string where);
+    int     base;
+    longint target;
+    longint taken;
+    int     since;
+    base        = ap_requests;
+    refold_busy = 1'b1;
+    fork
+      refold_sequence();
+    join_none
+    while (ap_requests == base) begin
+      @(tick);
+    end
+    target = ap_request_edge + request_spacing + offset;
+    while (cycle < target - 2) begin
+      @(tick);
+    end
+    if (buffered) begin
+      flooding = 1'b0;
+    end else begin
+      in_limit++;
+    end
+    while (refold_busy) begin
+      @(tick);
+    end
+    if (!refold_accepted) begin
+      fail($sformatf("%s: FOLD refused %0d times after STOP", where, refold_attempts));
+      finish_run();
+    end
+    if (in_idx != in_limit) begin
+      fail($sformatf("%s: FOLD accepted with the stopped packet at flit %0d of %0d", where,
+                     in_idx, in_limit));
+    end
+
+    if (buffered) begin
+      buffered_refused += refold_attempts - 1;
+      $display("%s: solver stopped %0d edges from the first FOLD request, FOLD accepted at attempt %0d",
+               where, int'(target - refold_request[0]), refold_attempts);
+    end else begin
+      taken = acc_edge[in_limit - 1];
+      for (int k = 0; k < refold_attempts; k++) begin
+        since = int'(refold_request[k] - taken);
+        if (since >= 0 && since < BLOCK_LATENCY) begin
+          late_attempts++;
+          late_refused += (k < refold_attempts - 1) ? 1 : 0;
+        end
+      end
+      $display("%s: last flit taken %0d edges from the first FOLD request, FOLD accepted at attempt %0d",
+               where, int'(taken - refold_request[0]), refold_attempts);
+    end
+    wait_solver_idle(where);
+    check_blocks(where);
+
+    // new fold, nothing of the stopped one counted
+    fold_prepare(0);
+    for (int i = 0; i < stream_total; i++) begin
+      acc_edge[i] = -1;
+    end
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'(PH_FOLD), {where, ": STATUS after FOLD"});
+    reg_expect(REG_FLITS, 32'hFFFF_FFFF, 32'h0, {where, ": FLITS after FOLD"});
+  endtask
+
+  task automatic test_stop_refold();
+    logic [31:0] unused;
+    int          boundary;
+    longint      first;
+    load_param("workload");
+    load_stream("workload");
+    load_grid("workload_charge", 1'b1);
+    bring_up(16'(param[1]), 32'h0);
+    if (!meta_added(meta_of(stream_total - 1)) || !meta_last(meta_of(stream_total - 1))) begin
+      fail("workload stream does not end in a payload flit");
+      finish_run();
+    end
+    late_attempts    = 0;
+    late_refused     = 0;
+    buffered_refused = 0;
+    flooding         = 1'b0;
+    reg_read(REG_ID, unused);
+    first = ap_request_edge;
+    reg_read(REG_ID, unused);
+    request_spacing = ap_request_edge - first;
+
+    // The own charge is written once, and the bench copy follows every fold
+    write_grid("own charge");
+    start_ingress(0, 0, IN_OFF);
+    fold_command(0);
+
+    // STOP at the boundary before the last packet, after a solver read in
+    // every cycle has slowed the accumulator and filled the packet buffer
+    boundary = 0;
+    for (int i = 0; i < stream_total - 1; i++) begin
+      if (meta_last(meta_of(i))) begin
+        boundary = i + 1;
+      end
+    end
+    for (int t = 0; t < BUFFERED_TRIES; t++) begin
+      start_ingress(0, boundary, IN_FULL);
+      wait_ingress(boundary - BUFFER_FILL, 20000, $sformatf("fold before buffered stop %0d", t));
+      flooding = 1'b1;
+      fork
+        while (flooding) begin
+          if (rq_tail - rq_head < 4) begin
+            push_request(RQ_READ_FOLD, interior_flit(), '0);
+          end
+          @(tick);
+        end
+      join_none
+      wait_ingress(boundary, 4000, $sformatf("packets before buffered stop %0d", t));
+      wait_clk(8);
+      refold(BUFFERED_OFFSET[t], 1'b1, $sformatf("stop_refold: buffered stop %0d", t));
+    end
+
+    // STOP with the last flit of the fold held, that flit landing at steps
+    // across the first FOLD attempt. A flit of the stopped fold counted in
+    // the next one shows as a block reported early or a fold ended early.
+    start_ingress(0, stream_total - 1, IN_FULL);
+    wait_ingress(stream_total - 1, 20000, "fold after the buffered stops");
+    check_held("fold after the buffered stops");
+    for (int t = 0; t < REFOLD_TRIES; t++) begin
+      refold(REFOLD_OFFSET[t], 1'b0, $sformatf("stop_refold: stop %0d", t));
+      start_ingress(0, stream_total - 1, IN_FULL);
+      wait_ingress(stream_total - 1, 20000, $sformatf("fold after stop %0d", t));
+      check_held($sformatf("fold after stop %0d", t));
+    end
+
+    // last fold completed by its held flit
+    in_limit = stream_total;
+    wait_phase(PH_SOLVE, 40, "last fold");
+    wait_quiet(64);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'(BLOCKS << 8 | PH_SOLVE), "STATUS after the last fold");
+    reg_expect(REG_FLITS, 32'hFFFF_FFFF, 32'(payload_accepted), "FLITS after the last fold");
+    if (blk_reports != BLOCKS) begin
+      fail($sformatf("last fold: %0d blocks reported on blk_done", blk_reports));
+    end
+    check_blocks("last fold");
+    read_grid(RQ_READ_SHADOW, "grid after the last fold");
+
+    $display("stop_refold: %0d FOLD attempts within %0d edges of the stopped packet's last flit, %0d refused",
+             late_attempts, BLOCK_LATENCY, late_refused);
+    $display("stop_refold: %0d FOLD attempts refused after a STOP with packets buffered",
+             buffered_refused);
+    if (late_attempts == 0) begin
+      fail("no FOLD attempt came while the stopped packet's last flit could be in flight");
+    end
+    if (buffered_refused == 0) begin
+      fail("no FOLD attempt was refused after a STOP with packets buffered");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // status_edges, run after test=apb: STATUS and commands at phase changes
+  // ------------------------------------------------------------------
+
+  localparam int BURST_READS = 12;
+  localparam int BURST_SLOT  = 6;
+  localparam int EDGE_SOLVE  = 0;
+  localparam int EDGE_IDLE   = 1;
+  localparam int EDGE_ROUNDS = 10;
+
+  // Offsets at which the slot's read first shows the new phase, in clk
+  // edges from the slot's request to the edge that takes the held flit.
+  // The search starts there and still finds the change if the latencies
+  // move.
+  localparam int EDGE_START [2] = '{-11, 1};
+
+  int          edge_low [2];
+  int          edge_high [2];
+  int          edge_step [2];
+  bit          edge_probed [2];
+  bit          edge_newer [2];
+  int          edge_commands [2];
+  int          edge_seen [2];
+  int          edge_offsets [2][BURST_READS * EDGE_ROUNDS];
+  logic [31:0] burst_data [BURST_READS];
+  bit          burst_err [BURST_READS];
+  longint      burst_request [BURST_READS];
+  bit          burst_busy;
+
+  function automatic string edge_name(input int edge_index);
+    return edge_index == EDGE_SOLVE ? "change to SOLVE" : "change to IDLE";
+  endfunction
+
+  function automatic string after_change(input int cycles);
+    if (cycles == 0) begin
+      return "in the cycle of the change";
+    end
+    if (cycles == 1) begin
+      return "one cycle after the change";
+    end
+    return $sformatf("%0d cycles after the change", cycles);
+  endfunction
+
+  // The phase changes between the offsets edge_low (new phase seen) and
+  // edge_high (old phase seen), and is found when they are adjacent
+  function automatic bit edge_found(input int edge_index);
+    return edge_high[edge_index] - edge_low[edge_index] == 1;
+  endfunction
+
+  function automatic int edge_next(input int edge_index);
+    int half;
+    int step;
+    if (!edge_probed[edge_index]) begin
+      return EDGE_START[edge_index];
+    end
+    half = (edge_high[edge_index] - edge_low[edge_index]) / 2;
+    step = edge_step[edge_index] < half ? edge_step[edge_index] : half;
+    return edge_newer[edge_index] ? edge_low[edge_index] + step : edge_high[edge_index] - step;
+  endfunction
+
+  task automatic status_burst(input int command_value);
+    for (int n = 0; n < BURST_READS; n++) begin
+      if (n == BURST_SLOT && command_value != 0) begin
+        apb_access(1'b1, REG_CMD, 32'(command_value), burst_data[n], burst_err[n]);
+      end else begin
+        apb_access(1'b0, REG_STATUS, 32'h0, burst_data[n], burst_err[n]);
+      end
+      burst_request[n] = ap_request_edge;
+    end
+    burst_busy = 1'b0;
+  endtask
+
+  // Twelve accesses back to back, and the held flit released so that it
+  // is taken `offset` edges from the request of the slot access
+  task automatic edge_burst(input int edge_index, input int offset, input int command_value,
+                            output longint taken);
+    int     base;
+    longint previous;
+    longint target;
+    base       = ap_requests;
+    burst_busy = 1'b1;
+    fork
+      status_burst(command_value);
+    join_none
+    while (ap_requests < base + BURST_SLOT - 1) begin
+      @(tick);
+    end
+    previous = ap_request_edge;
+    while (ap_requests < base + BURST_SLOT) begin
+      @(tick);
+    end
+    target = 2 * ap_request_edge - previous + offset;
+    while (cycle < target - 2) begin
+      @(tick);
+    end
+    if (edge_index == EDGE_SOLVE) begin
+      in_limit = stream_total;
+    end else begin
+      out_hold_final = 1'b0;
+    end
+    while (burst_busy) begin
+      @(tick);
+    end
+    taken = edge_index == EDGE_SOLVE ? acc_edge[stream_total - 1] : out_last_edge;
+  endtask
+
+  // Every read shows the old phase or the new one, with no busy flag, and
+  // narrows the offset of the change. A slot command that came at or after
+  // the change counts as tried, and must be carried out.
+  task automatic edge_check(input int edge_index, input longint taken, input int command_value,
+                            output bit tried, output bit carried);
+    string       command_name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] command_value_seen;
+    logic [31:0] expect_value;
+    int          offset;
+    bit          newer;
+    if (edge_index == EDGE_SOLVE) begin
+      old_value          = 32'((BLOCKS - 1) << 8 | PH_FOLD);
+      new_value          = 32'(BLOCKS << 8 | PH_SOLVE);
+      command_value_seen = 32'(BLOCKS << 8 | PH_UNFOLD);
+    end else begin
+      old_value          = 32'(BLOCKS << 8 | PH_UNFOLD);
+      new_value          = 32'(BLOCKS << 8 | PH_IDLE);
+      command_value_seen = 32'(PH_FOLD);
+    end
+    command_name = command_value == CMD_FOLD ? "FOLD" : "UNFOLD";
+    tried   = 1'b0;
+    carried = 1'b0;
+    for (int n = 0; n < BURST_READS; n++) begin
+      offset = int'(taken - burst_request[n]);
+      if (n == BURST_SLOT && command_value != 0) begin
+        if (offset > edge_low[edge_index]) begin
+          $display("status_edges: %s, %s at offset %0d came before the change",
+                   edge_name(edge_index), command_name, offset);
+        end else if (burst_err[n]) begin
+          tried = 1'b1;
+          fail($sformatf("%s: %s ends with apb_pslverr %s", edge_name(edge_index), command_name,
+                         after_change(edge_low[edge_index] - offset)));
+        end else begin
+          tried   = 1'b1;
+          carried = 1'b1;
+          $display("status_edges: %s, %s carried out %s", edge_name(edge_index), command_name,
+                   after_change(edge_low[edge_index] - offset));
+        end
+        continue;
+      end
+      if (burst_err[n]) begin
+        fail($sformatf("%s: STATUS read %0d ends with apb_pslverr", edge_name(edge_index), n));
+        continue;
+      end
+      newer        = burst_data[n][1:0] != old_value[1:0];
+      expect_value = !newer ? old_value : (carried ? command_value_seen : new_value);
+      // STATUS may count the last block a cycle before the phase changes
+      if (edge_index == EDGE_SOLVE && !newer && burst_data[n] === 32'(BLOCKS << 8 | PH_FOLD)) begin
+        expect_value = burst_data[n];
+      end
+      if (burst_data[n] !== expect_value) begin
+        fail($sformatf("%s: STATUS read %0d at offset %0d is %h, expected %h",
+                       edge_name(edge_index), n, offset, burst_data[n], expect_value));
+      end
+      if (newer) begin
+        edge_low[edge_index] = offset > edge_low[edge_index] ? offset : edge_low[edge_index];
+        edge_offsets[edge_index][edge_seen[edge_index]] = offset;
+        edge_seen[edge_index]++;
+      end else begin
+        edge_high[edge_index] = offset < edge_high[edge_index] ? offset : edge_high[edge_index];
+      end
+      if (n == BURST_SLOT) begin
+        edge_probed[edge_index] = 1'b1;
+        edge_newer[edge_index]  = newer;
+        edge_step[edge_index]   = 2 * edge_step[edge_index];
+      end
+    end
+    if (edge_low[edge_index] >= edge_high[edge_index]) begin
+      fail($sformatf("%s: STATUS shows the new phase at offset %0d and the old one at %0d",
+                     edge_name(edge_index), edge_low[edge_index], edge_high[edge_index]));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_status_edges();
+    longint taken;
+    int     offset;
+    int     command_value;
+    bit     tried;
+    bit     carried;
+    bit     folding;
+    int     landed;
+    int     following;
+    longint limit;
+    load_param("workload");
+    load_stream("workload");
+    bring_up(16'(param[1]), 32'h0);
+    for (int e = 0; e < 2; e++) begin
+      edge_low[e]      = -1000;
+      edge_high[e]     = 1000;
+      edge_step[e]     = 1;
+      edge_probed[e]   = 1'b0;
+      edge_newer[e]    = 1'b0;
+      edge_commands[e] = 0;
+      edge_seen[e]     = 0;
+    end
+
+    // Grid contents are not checked, so the own charge is not written
+    folding = 1'b0;
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      if (edge_commands[EDGE_SOLVE] == 2 && edge_commands[EDGE_IDLE] == 2) begin
+        break;
+      end
+
+      // fold, its last flit held
+      if (!folding) begin
+        start_ingress(0, stream_total - 1, IN_OFF);
+        fold_command(0);
+      end
+      start_ingress(0, stream_total - 1, IN_FULL);
+      wait_ingress(stream_total - 1, 20000, "fold with its last flit held");
+      wait_quiet(64);
+
+      // change to SOLVE, once located with UNFOLD in its first two cycles
+      command_value = 0;
+      offset        = edge_next(EDGE_SOLVE);
+      if (edge_found(EDGE_SOLVE) && edge_commands[EDGE_SOLVE] < 2) begin
+        command_value = CMD_UNFOLD;
+        offset        = edge_low[EDGE_SOLVE] - edge_commands[EDGE_SOLVE];
+        unfold_prepare(OUT_FRAME, 16'(param[1]));
+      end
+      out_ready_mode = RDY_HIGH;
+      out_hold_final = 1'b1;
+      edge_burst(EDGE_SOLVE, offset, command_value, taken);
+      edge_check(EDGE_SOLVE, taken, command_value, tried, carried);
+      edge_commands[EDGE_SOLVE] += tried ? 1 : 0;
+      if (blk_reports != BLOCKS) begin
+        fail($sformatf("fold end: %0d blocks reported on blk_done", blk_reports));
+      end
+      check_blocks("fold end");
+      if (carried) begin
+        chk_req_ready_low = out_count < OUT_FLITS;
+      end else begin
+        start_unfold(OUT_FRAME, 16'(param[1]));
+      end
+
+      // unfold, its last flit held
+      limit = cycle + 8000;
+      while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
+        @(tick);
+      end
+      if (out_count != OUT_FLITS - 1) begin
+        fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
+        finish_run();
+      end
+
+      // change to IDLE, once located with FOLD in its first two cycles
+      command_value = 0;
+      offset        = edge_next(EDGE_IDLE);
+      if (edge_found(EDGE_IDLE) && edge_commands[EDGE_IDLE] < 2) begin
+        command_value = CMD_FOLD;
+        offset        = edge_low[EDGE_IDLE] - edge_commands[EDGE_IDLE];
+        fold_prepare(0);
+      end
+      edge_burst(EDGE_IDLE, offset, command_value, taken);
+      edge_check(EDGE_IDLE, taken, command_value, tried, carried);
+      edge_commands[EDGE_IDLE] += tried ? 1 : 0;
+      if (out_count != OUT_FLITS) begin
+        fail($sformatf("unfold ends after %0d flits", out_count));
+      end
+      out_expect   = 1'b0;
+      chk_out_idle = 1'b1;
+      folding      = carried;
+    end
+    if (folding) begin
+      command(CMD_STOP, 1'b1);
+    end
+    phase_expect(PH_IDLE, "phase at the end");
+
+    // every change met by a read in its own cycle
+    for (int e = 0; e < 2; e++) begin
+      if (!edge_found(e)) begin
+        fail($sformatf("%s: not located, offsets %0d to %0d still open", edge_name(e),
+                       edge_low[e], edge_high[e]));
+        continue;
+      end
+      landed    = 0;
+      following = 0;
+      for (int k = 0; k < edge_seen[e]; k++) begin
+        landed    += edge_offsets[e][k] == edge_low[e] ? 1 : 0;
+        following += edge_offsets[e][k] == edge_low[e] - 1 ? 1 : 0;
+      end
+      $display("status_edges: %s at offset %0d, STATUS reads in its cycle %0d, in the next %0d, commands tried %0d",
+               edge_name(e), edge_low[e], landed, following, edge_commands[e]);
+      if (landed == 0) begin
+        fail($sformatf("%s: no STATUS read in the cycle of the change", edge_name(e)));
+      end
+      if (edge_commands[e] < 2) begin
+        fail($sformatf("%s: command tried in %0d of its two cycles", edge_name(e),
+                       edge_commands[e]));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2630,7 +3187,7 @@ module hfe_tb;
     return name == "workload" || name == "banked" || name == "latency" || name == "quarter"
         || name == "unfold" || name == "solver" || name == "apb" || name == "errors"
         || name == "hazard" || name == "reset_core" || name == "reset_apb"
-        || name == "reset_both";
+        || name == "reset_both" || name == "stop_refold" || name == "status_edges";
   endfunction
 
   initial begin : main
@@ -2722,6 +3279,8 @@ module hfe_tb;
     if (test_name == "apb") begin
       test_apb();
       wait_clk(20);
+      test_status_edges();
+      wait_clk(20);
       finish_run();
     end
   end
@@ -2730,6 +3289,8 @@ module hfe_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
+      wait_clk(20);
+      test_stop_refold();
       wait_clk(20);
       finish_run();
     end
@@ -2766,6 +3327,24 @@ module hfe_tb;
     wait (started);
     if (test_name == "reset_both") begin
       test_reset_both();
+      wait_clk(20);
+      finish_run();
+    end
+  end
+
+  initial begin : run_stop_refold
+    wait (started);
+    if (test_name == "stop_refold") begin
+      test_stop_refold();
+      wait_clk(20);
+      finish_run();
+    end
+  end
+
+  initial begin : run_status_edges
+    wait (started);
+    if (test_name == "status_edges") begin
+      test_status_edges();
       wait_clk(20);
       finish_run();
     end
