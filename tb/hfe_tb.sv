@@ -477,7 +477,8 @@ module hfe_tb;
     logic [31:0] meta;
     int          addr;
     for (int i = 0; i < STREAM_MAX; i++) begin
-      stream[i] = '0;
+      stream[i]   = '0;
+      acc_edge[i] = -1;
     end
     $readmemh(case_file({name, "_stream"}), stream);
     stream_total = int'(param[2]);
@@ -3281,6 +3282,8 @@ module hfe_tb;
       wait_clk(20);
       test_status_edges();
       wait_clk(20);
+      test_stop_refold();
+      wait_clk(20);
       finish_run();
     end
   end
@@ -3289,8 +3292,6 @@ module hfe_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
-      wait_clk(20);
-      test_stop_refold();
       wait_clk(20);
       finish_run();
     end
