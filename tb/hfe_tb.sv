@@ -1661,6 +1661,10 @@ module hfe_tb;
   endtask
 
   task automatic bring_up(input logic [15:0] seq, input logic [31:0] irq_enable);
+    // a test that follows another in one run starts with the driver idle
+    in_mode    = IN_OFF;
+    in_offered = 1'b0;
+    in_forbid  = STREAM_MAX;
     power_on_reset();
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_write(REG_SEQ, 32'(seq), 1'b0);
@@ -3282,8 +3286,6 @@ module hfe_tb;
       wait_clk(20);
       test_status_edges();
       wait_clk(20);
-      test_stop_refold();
-      wait_clk(20);
       finish_run();
     end
   end
@@ -3292,6 +3294,8 @@ module hfe_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
+      wait_clk(20);
+      test_stop_refold();
       wait_clk(20);
       finish_run();
     end
