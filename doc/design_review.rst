@@ -773,7 +773,7 @@ dispositions follow.
      - No change. ``hfe_tracker`` registers ``done_valid`` on the edge
        that updates the count, from the token and the count before it, so
        the token is followed by the report with no cycle between.
-     - ``test=stop_refold``
+     - ``test=errors`` (its STOP-and-refold part)
    * - DR-56
      - A command carried out on the edge of the engine's own phase change
        has no stated outcome. A STOP on the edge at which FOLD moves to
@@ -819,7 +819,7 @@ dispositions follow.
      - Open (documents). The RTL clears the flag once a dropped packet's
        last flit has been taken, and holds it through the report of a
        block that the stopped fold completed.
-     - ``test=stop_refold``
+     - ``test=errors`` (its STOP-and-refold part)
    * - DR-61
      - UNFOLD_BUSY is also set for about a cycle after a STOP that meets
        the walk armed but not started, when no packet is in progress.
