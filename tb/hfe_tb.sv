@@ -1660,6 +1660,19 @@ module hfe_tb;
     chk_out_idle = 1'b1;
   endtask
 
+  // Unfold until only its last flit is left, held by net_out_ready
+  task automatic wait_last_flit_held();
+    longint limit;
+    limit = cycle + 8000;
+    while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
+      @(tick);
+    end
+    if (out_count != OUT_FLITS - 1) begin
+      fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
+      finish_run();
+    end
+  endtask
+
   task automatic bring_up(input logic [15:0] seq, input logic [31:0] irq_enable);
     // a test that follows another in one run starts with the driver idle
     in_mode    = IN_OFF;
@@ -1887,14 +1900,7 @@ module hfe_tb;
     out_ready_mode = RDY_HIGH;
     out_hold_final = 1'b1;
     start_unfold(OUT_FULL, 16'(param[1]));
-    limit = cycle + 8000;
-    while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
-      @(tick);
-    end
-    if (out_count != OUT_FLITS - 1) begin
-      fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
-      finish_run();
-    end
+    wait_last_flit_held();
     wait_clk(200);
     reg_expect(REG_STATUS, 32'h3, PH_UNFOLD, "phase while the last flit waits for net_out_ready");
     reg_expect(REG_IRQ_STATUS, IRQ_UNFOLD_DONE, 32'h0,
@@ -3125,14 +3131,7 @@ module hfe_tb;
       end
 
       // unfold, its last flit held
-      limit = cycle + 8000;
-      while (!(out_count == OUT_FLITS - 1 && s_out_valid) && cycle < limit) begin
-        @(tick);
-      end
-      if (out_count != OUT_FLITS - 1) begin
-        fail($sformatf("unfold with the last flit held stops after %0d flits", out_count));
-        finish_run();
-      end
+      wait_last_flit_held();
 
       // change to IDLE, once located with FOLD in its first two cycles
       command_value = 0;
