@@ -86,7 +86,8 @@ module hfe_gate_tb;
     for (int u = 0; u < UNITS; u++) begin
       passed  = pulses[u] != seen[u];
       seen[u] = pulses[u];
-      if (shut[u]) begin
+      // A core reset asserted since the last check opens every gate
+      if (shut[u] && bench.rst_n) begin
         shut_edges[u]++;
         if (passed) begin
           bench.fail($sformatf("%s gate passed an edge after %0d idle cycles",
