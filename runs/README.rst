@@ -180,3 +180,27 @@ pair from any common state, and fails on a spoiled copy
 lines and 448 of 448 branches, and the mutants with the same figures and
 survivors. No layout has been run with it yet. It replaces the credit
 rewrite of 3df7eee, whose logic it contains.
+
+The sixth and seventh changes, the solver capture gate with the head
+valid selection (c450b78) and the reset on the retirement token's block
+index (9b031bf), are described in ``route-8.rst`` and ``route-10.rst``.
+
+The eighth change, commit bb32b80, repairs three defects of release 1.3.
+STATUS.INGRESS_BUSY, which also refuses FOLD and UNFOLD, was the ingress
+unit's clock request masked by the phase. It fell while the stopped
+fold's last sums were still in the accumulator, so a FOLD accepted then
+counted them in the new fold, and the clock-gate terms of the ingress and
+unfold requests set INGRESS_BUSY and UNFOLD_BUSY for a cycle at the
+engine's own phase changes, where a command was refused. Both flags now
+come from the flits that ``net_in`` accepted and the tracker has not
+counted, and from the unfold run (specification section 3). In the APB
+register file the raw core reset reached the input of ``pready_q`` and
+the load enable of ``prdata_q`` through separate cones, so a reset just
+before the edge that ends a read could end it normally with the previous
+read's data. Only the request and ready registers read it now. The
+STOP-and-refold test (in ``test=errors``), the STATUS-edge test (in
+``test=apb``) and ``make race-check``, a simulation of the register file
+in which the reset reaches each register at its own time, fail on release
+1.3's RTL and pass on this one. The bench passes with coverage of 759 of
+759 lines and 447 of 447 branches, and the mutants with 27 of 30 and 19
+of 20 caught and the same survivors. Run route-14 lays it out.
