@@ -49,6 +49,13 @@ survivors:
 	bash formal/run_bank_given.sh --bad build/bank_given_bad
 	bash formal/run_bank_given.sh build/bank_given
 
+# The APB register file with the core reset reaching each register on its
+# own, swept around the end of a read, after a spoiled copy fails
+.PHONY: race-check
+race-check:
+	bash tb/regs_race.sh --bad build/race_check_bad
+	bash tb/regs_race.sh build/race_check
+
 # The solver's port selection against the module before it, after a
 # spoiled copy fails
 .PHONY: solver-equiv
@@ -91,9 +98,16 @@ FORCE:
 
 # Synthesis runs again, from the start, only when the content of one of
 # its inputs changes, the RTL files of design.json included. ORFS itself
-# compares dates, and a new checkout gives every file a new one.
+# compares dates, and a new checkout gives every file a new one. Of
+# design.json only the file list is an input, so a change to the bench
+# settings keeps the layout.
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc design.json $(RTL_FILES))
+SYNTH_INPUTS := $(call stamp,flow/config.mk flow/synth.tcl flow/synth.sdc $(RTL_FILES)) $(STAMPS)/design_files.sum
+
+$(STAMPS)/design_files.sum: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(RTL_FILES) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
 	$(ORFS) clean_synth
@@ -270,4 +284,4 @@ design-metrics: $(RESULTS)/6_final.odb
 # survivor and solver proofs, the flow through placement, the early sign-off and the
 # floorplan rules
 .PHONY: test
-test: bench gate-check survivors solver-equiv place early check-floorplan
+test: bench gate-check survivors solver-equiv race-check place early check-floorplan
