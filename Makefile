@@ -281,7 +281,7 @@ design-metrics: $(RESULTS)/6_final.odb
 	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
 
 # The test command of CI: bench and mutants, the gate bench, the
-# survivor and solver proofs, the flow through placement, the early sign-off and the
-# floorplan rules
+# survivor and solver proofs, the reset race check, the flow through
+# placement, the early sign-off and the floorplan rules
 .PHONY: test
 test: bench gate-check survivors solver-equiv race-check place early check-floorplan
