@@ -59,6 +59,8 @@ cts-4 D       9b031bf     global routing   -15.5     -365      -4.8      0      
 cts-4 E       9b031bf     routed           -38.7     -211      -8.3      0           n/a      26,691
 route-13      9b031bf     GDS, sign-off    +0.1      0         +4.5      0           0        26,719
 release-1.3   9b031bf     sign-off         +0.1      0         +4.5      0           0        26,719
+route-14      bb32b80     GDS, sign-off    +2.5      0         +2.8      0           0        26,685
+release-1.4   bb32b80     sign-off         +2.5      0         +2.8      0           0        26,685
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -74,7 +76,8 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 (its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``,
 ``release-1.0.rst``, ``route-10.rst``, ``route-11.rst``, ``release-1.1.rst``,
 ``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst``,
-``cts-4.rst``, ``route-13.rst`` and ``release-1.3.rst``.
+``cts-4.rst``, ``route-13.rst``, ``release-1.3.rst``, ``route-14.rst`` and
+``release-1.4.rst``.
 Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
 of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
 route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
@@ -93,6 +96,10 @@ routed block before the ECO); none went into the flow. Release 1.3 is commit 140
 (the RTL of 9b031bf), the 8 ps hold margin of trial hold-2, whose own
 ``make signoff`` is route-13; its row is the release bars' run on
 route-13's database.
+Release 1.4 is commit 06e17bb (the RTL of bb32b80). Its layout is route-14,
+the flow of commit b5fda71 (the same flow inputs) to the GDS, on which
+06e17bb's own ``make signoff`` ran no layout stage again; its row is the
+release bars' run on route-14's database.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
 on slew at FF, which its row does not show (``route-10.rst``); route-11's
 fails only on the two pending rows for that slew, which then had nothing
