@@ -16,15 +16,16 @@ clock, power and time the block from its hand-off views. Port behaviour and
 registers are given in Lirone-HFE ports and registers, and section numbers
 below refer to the specification (Lirone-HFE halo fold and unfold engine).
 
-The views and every figure in these notes come from release 1.3 (commit
-140e435), whose layout is run route-13, the whole flow of that commit, and
-whose final database and sign-off output the views were built from. Its
-sign-off and every project's own check passed. Against release 1.2 (commit
-cf7807e, layout route-12) the hold repair's margin fell from 15 to 8 ps,
-so the block holds half the hold cells, and the register mean is about
-10 ps lower at every corner. The ``clk`` pin's capacitance is 4.35 fF at
-SS (release 1.2: 3.87 fF; release 1.1, before the clock trunk of section
-12.3: 15.29 fF). Release 1.0 (commit 71814f3, layout route-9) carried an
+The views and every figure in these notes come from release 1.4 (commit
+06e17bb), whose layout is run route-14, and whose final database and
+sign-off output the views were built from. Its sign-off passed, and every
+project's own check but the SRAM clock lead of ``u_grid.g0`` (44.2 ps at
+SS, against 60 to 100 ps). Against release 1.3 (commit 140e435, layout
+route-13) the RTL carries the repairs of the STATUS busy flags and of the
+APB register file's reset cones, the register mean is 7 to 9 ps later at
+every corner, and the port registers stand closer to it. The ``clk`` pin's
+capacitance is 4.03 fF at SS (release 1.3: 4.35 fF; release 1.1, before
+the clock trunk of section 12.3: 15.29 fF). Release 1.0 (commit 71814f3, layout route-9) carried an
 unknown ``blk_done_valid`` in a four-state simulation after reset, which
 later releases no longer have (section 4.2).
 Each table names its run, so a later run replaces the tables as they
@@ -39,7 +40,7 @@ stand.
 ``make views`` writes the views into ``build/views`` from the final database
 and the outputs of ``make signoff-run`` and ``make power-runs``. ``make
 views-check`` first shows a spoiled copy of the views failing, then reads
-each view back with the tool that uses it. On the views of release 1.3 it
+each view back with the tool that uses it. On the views of release 1.4 it
 passed, with the same 1,159 ports in the netlist, the abstract and the three
 timing models. The files and their readers are listed below.
 
@@ -134,8 +135,8 @@ listed below, with the pin capacitance from the timing models.
 =======  =====================  =============  =============  =============  ===========
 Clock    Period                 SS (fF)        TT (fF)        FF (fF)        Run
 =======  =====================  =============  =============  =============  ===========
-clk      909 ps (1.1 GHz)       4.35           4.53           4.81           release 1.3
-pclk     10 ns (100 MHz)        7.97           8.33           8.88           release 1.3
+clk      909 ps (1.1 GHz)       4.03           4.21           4.49           release 1.4
+pclk     10 ns (100 MHz)        7.10           7.46           8.01           release 1.4
 =======  =====================  =============  =============  =============  ===========
 
 The insertion delay of each clock from its pin is listed below for the
@@ -152,12 +153,12 @@ the way the sign-off measures it.
 Clock    Corner  Earliest sink    Latest sink      Register mean    Run
                  (ps)             (ps)             (ps)
 =======  ======  ===============  ===============  ===============  ===========
-clk      SS      223.2            400.7            364.8            release 1.3
-clk      TT      171.9            307.0            274.2            release 1.3
-clk      FF      143.1            254.3            222.9            release 1.3
-pclk     SS      91.1             102.2            96.3             release 1.3
-pclk     TT      69.0             77.7             72.8             release 1.3
-pclk     FF      56.4             64.1             59.6             release 1.3
+clk      SS      216.1            409.9            371.5            release 1.4
+clk      TT      169.2            312.2            282.2            release 1.4
+clk      FF      142.7            258.6            231.9            release 1.4
+pclk     SS      87.7             98.6             93.6             release 1.4
+pclk     TT      66.1             74.6             70.4             release 1.4
+pclk     FF      54.0             61.2             57.4             release 1.4
 =======  ======  ===============  ===============  ===============  ===========
 
 The chip's tree should treat the ``clk`` and ``pclk`` pins as sinks whose
@@ -168,7 +169,7 @@ earliest and latest sink lies inside the block and is signed off there. For
 synchronizer, and the SRAM clock pins come next; both lead the registers
 on purpose (section 12.3). ``hfe.sdc`` keeps a ``BUFx4`` driver
 ahead of the pin, as the sign-off does, which puts its mean and reference
-later (379.7 ps for ``clk`` at SS in the release's sign-off).
+later (385.5 ps for ``clk`` at SS in the release's sign-off).
 
 4.2 Resets
 ----------
@@ -245,32 +246,33 @@ For the chip this means the following.
   after the reference edge, and its outputs change no earlier than that
   edge. The chip's own hold at its capturing registers rests on the
   clock-to-output arcs of the timing models.
-* Release 1.3 meets every budget at every corner. The least margin is on
-  the solver port at SS: 0.1 ps on the response data (``sol_rsp_data[157]``)
-  and 3.7 ps on the request data (``sol_req_data[67]``).
+* Release 1.4 meets every budget at every corner. The least margin is on
+  the solver port at SS: 2.5 ps on the request valid (``sol_req_valid``
+  into ``u_solver.sreq_data[42]``) and 4.1 ps on the response data
+  (``sol_rsp_data[37]``).
 
 6. Scan
 =======
 
 The block has full scan with mux-D scan flops. Only the reset synchronizers
-are outside the chains. The chains of release 1.3 are listed below; within
+are outside the chains. The chains of release 1.4 are listed below; within
 each chain the flops follow the clock tree (specification section 13).
 
 =======  ================================  =======  ============  ===========
 Chain    Ports                             Clock    Flops         Run
 =======  ================================  =======  ============  ===========
-0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.3
-1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.3
-8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.3
-Total                                               12,223        release 1.3
+0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.4
+1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.4
+8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.4
+Total                                               12,223        release 1.4
 =======  ================================  =======  ============  ===========
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` holds
 the reset synchronizers inactive. Both are held low in functional
 operation. Shift runs with both high and both clocks at 100 MHz (10 ns),
 with half a period (5 ns) outside the block on every port. A full load
-takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.3 shift setup has
-4.51 ns of slack at SS, and the shift of every bit through all nine chains
+takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.4 shift setup has
+4.52 ns of slack at SS, and the shift of every bit through all nine chains
 passed in simulation of the final netlist. Capture, with ``scan_mode`` high
 and ``scan_en`` low, is not one of the timed modes.
 
@@ -293,10 +295,10 @@ listed below in um from the block's south-west corner.
 ==========  =========  =========  =========  =========  ===========
 y (um)      x 36.24    x 86.24    x 136.24   x 186.24   Run
 ==========  =========  =========  =========  =========  ===========
-181.11      VSS        VDD        VSS        VDD        release 1.3
-131.11      VDD        VSS        VDD        VSS        release 1.3
-81.11       VSS        VDD        VSS        VDD        release 1.3
-31.11       VDD        VSS        VDD        VSS        release 1.3
+181.11      VSS        VDD        VSS        VDD        release 1.4
+131.11      VDD        VSS        VDD        VSS        release 1.4
+81.11       VSS        VDD        VSS        VDD        release 1.4
+31.11       VDD        VSS        VDD        VSS        release 1.4
 ==========  =========  =========  =========  =========  ===========
 
 The IR figures of section 7.2 hold for these positions. A chip bump grid
@@ -312,13 +314,13 @@ budget. The analysis feeds the grid at the bump pads, so the drop in the
 bumps, the package and the chip's supply network above M9 lies outside this
 share. Drop is linear in current, so the sign-off limit at full load is
 3 / 1.25 = 2.4%, or 16.8 mV of the 0.7 V typical supply. The static drop of
-release 1.3 at its full-load power (section 7.3) is listed below.
+release 1.4 at its full-load power (section 7.3) is listed below.
 
 =====  ==================  ===========  ====================  ===========  ===========
 Rail   At full load        Limit        At 1.25 times         Share        Run
 =====  ==================  ===========  ====================  ===========  ===========
-VDD    2.146%              2.4%         2.68%                 3%           release 1.3
-VSS    2.107%              2.4%         2.63%                 3%           release 1.3
+VDD    2.221%              2.4%         2.78%                 3%           release 1.4
+VSS    2.062%              2.4%         2.58%                 3%           release 1.4
 =====  ==================  ===========  ====================  ===========  ===========
 
 7.3 Power
@@ -326,15 +328,15 @@ VSS    2.107%              2.4%         2.63%                 3%           relea
 
 ``power.txt`` and the three JSON reports give the block's power for three
 loads at the typical corner, each from a gate-level bench run on the final
-netlist with extracted parasitics. The figures of release 1.3 are listed below.
+netlist with extracted parasitics. The figures of release 1.4 are listed below.
 
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 Load      Bench run          Total (mW)  SRAM (mW)   Cells (mW)  Clock (mW)  Leakage     Run
                                                                              (mW)
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
-Idle      ``test=quarter``   29.02       27.55       1.47        0.58        1.68        release 1.3
-Quarter   ``test=quarter``   68.36       57.26       11.11       4.31        1.66        release 1.3
-Full      ``test=workload``  87.66       57.53       30.13       7.91        1.65        release 1.3
+Idle      ``test=quarter``   28.99       27.55       1.45        0.57        1.64        release 1.4
+Quarter   ``test=quarter``   68.20       57.25       10.94       4.12        1.63        release 1.4
+Full      ``test=workload``  87.10       57.51       29.59       7.42        1.63        release 1.4
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 
 8. Estimates
