@@ -139,7 +139,28 @@ router, given the two nets without wires, works over the whole block: on
 four threads its first pass took 45 minutes, and the try was stopped and
 started again on ten. It is not in the flow of this release.
 
-4. Own checks
+4. Hold cells by class
+======================
+
+``make hold-report`` on route-14's final database:
+
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+Class                   Functional  Shift       Neither     Total       Route-13    Power (uW)
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+Scan hop                0           30          62          92          91          3.8
+Port input              581         2           27          610         570         203.7
+Register to register    336         0           352         688         331         104.5
+Register to SRAM        195         0           277         472         751         61.6
+Reset                   1           0           0           1           0           0.0
+Total                   1,113       32          718         1,863       1,743       373.5
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Twenty-seven of the cells are the ECO's (route-13: 18). 718 cells serve
+no path that would miss hold without them (route-13: 838), 626 of them
+under 15 ps of slack without them. The shift column counts the one cell
+that serves both modes.
+
+5. Own checks
 =============
 
 Every own check but the SRAM lead passed, each after failing on its
@@ -148,7 +169,7 @@ behind gates, SLVT 2.85%, starting utilization 54.07%), scan shift
 through all nine chains (12,223 flops), the four-state reset simulation,
 the floorplan rules, and the views with their read-back.
 
-5. Open
+6. Open
 =======
 
 * ``u_grid.g0`` leads its input registers by 44.2 ps at SS, against 60
