@@ -135,9 +135,16 @@ The miss stands in ``signoff/pending``.
 A stage that takes such a tap buffer's input from the net ahead of the
 buffer that drives its tap net (``delaynet_81_clk``, whose pin lies beside
 the tap buffer) was written and tried on a copy of this build. The
-router, given the two nets without wires, works over the whole block: on
-four threads its first pass took 45 minutes, and the try was stopped and
-started again on ten. It is not in the flow of this release.
+router, given the two nets without wires, works over the whole block. On
+four threads its first pass took 45 minutes, and the try was started
+again on ten. There the first pass left 947 violations and the second,
+of 18 minutes, 939, and the third stopped on a pin without an access
+point (DRT-1231 at ``u_grid.rdata_q[0][54]/D``, on a net that the stage
+had not touched), as ``flow/eco.tcl`` records for route-4 and route-10
+when only the changed nets are routed. The stage took that net's wires
+and started the router over, and the try was stopped there. The stage
+is not in the flow of this release; the ECO's way, every wire destroyed
+and the block routed again in about an hour, is the one known to finish.
 
 4. Hold cells by class
 ======================

@@ -77,8 +77,8 @@ overrates a tap below a delay buffer: `u_grid.g0`'s tap sits below one at
 a corrected 77.1 ps that the extracted wires did not give (route-9 and
 cts-4 met the same macro short of lead). A stage that moves such a tap
 one buffer up on the routed block was written and tried; it is not in
-the flow, because the router then reworks the whole block, and it has not
-finished a run. Of the 1,863 hold cells of `make hold-report` on route-14,
+the flow, because the router then reworks the whole block and stopped on a
+pin without an access point (`runs/route-14.rst` section 3). Of the 1,863 hold cells of `make hold-report` on route-14,
 the port inputs (610) and the register-to-register paths (688) are the
 largest, and 718 serve no path that would miss hold without them. Setup
 at SS passes by 2.5 ps at the solver request input
