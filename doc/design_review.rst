@@ -749,10 +749,10 @@ from every flit that ``net_in`` accepted and the tracker has not counted,
 and STATUS.UNFOLD_BUSY from the unfold run, instead of from the units'
 clock requests. In the APB register file the raw core reset reaches only
 the request and ready registers, so ``prdata_q`` loads on the acknowledge
-alone. The reviewer also ran the old and new register file equations
-through a random model of a reset that reaches each register at its own
-time: the old ones ended a read normally with the previous read's data in
-1,549 of 100,000 runs, the new ones in none. The findings and their
+alone. The old and new register file equations were also run through a
+random model of a reset that reaches each register at its own time: the
+old ones ended a read normally with the previous read's data in 1,549 of
+100,000 runs, the new ones in none. The findings and their
 dispositions follow.
 
 .. list-table::
