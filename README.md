@@ -67,24 +67,24 @@ register mean is 385.5 ps at SS against the 300 ps that section 12.3 of
 the specification plans. Trial cts-4 (`runs/cts-4.rst`) found that the
 leaf balance takes 15 ps for the `BUFx4` that it adds, which takes about
 30 ps at SS, so that its additions overshoot and lift the whole block by
-about 24 ps at the tap stage. With the delay measured, `u_grid.g0`
-lost its clock lead (19.9 ps at SS at global routing), and the fixes that
-the review of that change proposed (design review section 8) gave every
-SRAM 63.2 to 107.7 ps of lead at SS at global routing, with the register
-mean 9 ps lower; they have not been taken through a full run, and the
-balance in the flow still assumes 15 ps. The tap stage's correction also
-overrates a tap below a delay buffer: `u_grid.g0`'s tap sits below one at
-a corrected 77.1 ps that the extracted wires did not give (route-9 and
-cts-4 met the same macro short of lead). A stage that moves such a tap
-one buffer up on the routed block was written and tried; it is not in
-the flow, because the router then reworks the whole block and stopped on a
-pin without an access point (`runs/route-14.rst` section 3). Of the 1,863 hold cells of `make hold-report` on route-14,
-the port inputs (610) and the register-to-register paths (688) are the
-largest, and 718 serve no path that would miss hold without them. Setup
-at SS passes by 2.5 ps at the solver request input
-and 4.1 ps at the solver response outputs, and the port register skew of
-26.7 ps at SS exceeds the 25 ps budget of section 12.3 (the sign-off limit
-is 45.45 ps).
+about 24 ps at the tap stage. With the delay measured, `u_grid.g0` lost
+its clock lead (19.9 ps at SS at global routing), and the fixes that the
+review of that change proposed (design review section 8) gave every SRAM
+63.2 to 107.7 ps of lead at SS at global routing, with the register mean 9
+ps lower; they have not been taken through a full run, and the balance in
+the flow still assumes 15 ps. The tap stage's correction also overrates a
+tap below a delay buffer: `u_grid.g0`'s tap sits below one at a corrected
+77.1 ps that the extracted wires did not give (route-9 and cts-4 met the
+same macro short of lead). A stage that moves such a tap one buffer up on
+the routed block was written and tried; it is not in the flow, because the
+router then reworks the whole block and stopped on a pin without an access
+point (`runs/route-14.rst` section 3). Of the 1,863 hold cells of `make
+hold-report` on route-14, the port inputs (610) and the
+register-to-register paths (688) are the largest, and 718 serve no path
+that would miss hold without them. Setup at SS passes by 2.5 ps at the
+solver request input and 4.1 ps at the solver response outputs, and the
+port register skew of 26.7 ps at SS exceeds the 25 ps budget of section
+12.3 (the sign-off limit is 45.45 ps).
 
 ## Targets and results
 
