@@ -390,15 +390,18 @@ if {$route_edits} {
   # brought nearest 80 ps by the tap buffer's size and flavour. The slew
   # bound at the macro clock pin, 150 ps at SS, is under half the 320 ps
   # limit and over route-9's worst as built (143.8 ps, u_ingress.pb0,
-  # whose setup and hold passed sign-off at every corner).
+  # whose setup and hold passed sign-off at every corner); a clock pin
+  # over it as built may keep its slew. A lead that no master lifts to
+  # 68 ps moves the tap's input up the tree, a buffer at a time, three
+  # times at most.
   set trim_masters {}
   foreach size {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
     foreach trim_vt {SL L R} {
       lappend trim_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$trim_vt]
     }
   }
-  set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 $trim_masters]
-  utl::report "ECO: $trimmed SRAM tap buffers resized"
+  set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 3 $trim_masters]
+  utl::report "ECO: $trimmed SRAM tap buffers resized or moved"
 
   # ---------------------------------------------------------------------
   # Slew

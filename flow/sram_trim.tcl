@@ -18,6 +18,24 @@
 # later clock pin and a smaller lead. An added delay cell was tried first
 # on route-9's routed database, but the macro's clock pin is a large load:
 # a BUFx2 or HB cell there took 73 to 334 ps and a slew of 96 to 404 ps.
+#
+# A macro whose clock pin's slew as built is already over slew_limit may
+# take any master that does not make it worse. On route-14 u_grid.g0's
+# tap buffer drove 91 um of wire to a clock pin at the far end of the
+# macro, at 190.7 ps, so every master was refused and the lead stayed at
+# 46.6 ps.
+#
+# Where no master brings the lead up to trim_low, and the tap net is
+# driven by a buffer of the tree, the tap buffer takes its input from the
+# net ahead of that buffer instead, one buffer delay earlier, and the
+# masters are tried again there. The move stands if it brings the lead
+# nearer lead_target, and repeats while the lead stays under trim_low,
+# max_moves times at most. The register mean is measured again for each
+# master, since a move takes a load off the tree below it. On route-14 u_grid.g0's tap hung on delaynet_82_clk,
+# below the delay buffer delaybuf_82_clk, whose input pin lies 0.2 um from
+# the tap buffer's; on the extracted wires its best lead went from 50.6
+# to 67.6 ps (BUFx12f_ASAP7_75t_SL). The moved input pin has no extracted
+# wire until the block is routed again, which eco.tcl does next.
 
 # Lead of a macro at one corner: the mean late arrival at the clock pins
 # of the registers that drive its inputs, less the late arrival at its
@@ -40,11 +58,44 @@ proc late_pin_arrival {pin corner} {
   return [dict get $arrival $corner max]
 }
 
-proc sram_trim {report_file lead_target trim_low trim_high slew_limit masters} {
+# The driver of a net, or "" when none
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nearest lead to lead_target over the masters, on the tap net as it
+# now stands: a list of distance, master, lead and slew, the master as it
+# stands first. Each master tried is reported.
+proc best_tap_master {report name tap clock_pin register_pins lead_target slew_bound masters} {
+  set lead [expr {[mean [late_arrivals $register_pins slow]] - [late_pin_arrival $clock_pin slow]}]
+  set built [$tap getMaster]
+  set best [list [expr {abs($lead - $lead_target)}] $built $lead [get_property $clock_pin slew_max]]
+  foreach master $masters {
+    $tap swapMaster $master
+    set lead_new [expr {[mean [late_arrivals $register_pins slow]] - [late_pin_arrival $clock_pin slow]}]
+    set slew [get_property $clock_pin slew_max]
+    puts $report [format "%-22s %9s %9s %-20s %-20s %9.1f %9.1f  tried on %s" \
+        $name "" "" "" [$master getName] $lead_new $slew [[[$tap findITerm A] getNet] getName]]
+    if {$slew > $slew_bound} continue
+    if {abs($lead_new - $lead_target) < [lindex $best 0]} {
+      set best [list [expr {abs($lead_new - $lead_target)}] $master $lead_new $slew]
+    }
+  }
+  $tap swapMaster $built
+  return $best
+}
+
+# Returns the number of tap buffers resized or moved
+proc sram_trim {report_file lead_target trim_low trim_high slew_limit max_moves masters} {
   set block [ord::get_db_block]
   set report [open $report_file w]
   puts $report "SRAM clock lead at SS on the extracted wires, with the tap buffer as built and as trimmed (ps)"
-  puts $report [format "%-22s %9s %9s %-20s %-20s %9s %9s" macro regs_mean lead tap_buffer trimmed_to lead_new slew_new]
+  puts $report [format "%-22s %9s %9s %-20s %-20s %9s %9s  %s" macro regs_mean lead tap_buffer trimmed_to lead_new slew_new tap_input]
   set trimmed 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -63,27 +114,37 @@ proc sram_trim {report_file lead_target trim_low trim_high slew_limit masters} {
       error "$name: its clock pin is not driven by ${name}_clock_tap"
     }
     set built [$tap getMaster]
+    set tap_input [$tap findITerm A]
+    set tap_net [$tap_input getNet]
     if {$lead >= $trim_low && $lead <= $trim_high} {
-      puts $report [format "%-22s %9.1f %9.1f %-20s %-20s" $name $regs_mean $lead [$built getName] "-"]
+      puts $report [format "%-22s %9.1f %9.1f %-20s %-20s %9s %9s  %s" \
+          $name $regs_mean $lead [$built getName] "-" "" "" [$tap_net getName]]
       continue
     }
-    set best [list [expr {abs($lead - $lead_target)}] $built $lead [get_property $clock_pin slew_max]]
-    foreach master $masters {
-      $tap swapMaster $master
-      set lead_new [expr {$regs_mean - [late_pin_arrival $clock_pin slow]}]
-      set slew [get_property $clock_pin slew_max]
-      puts $report [format "%-22s %9s %9s %-20s %-20s %9.1f %9.1f  tried" \
-          $name "" "" "" [$master getName] $lead_new $slew]
-      if {$slew > $slew_limit} continue
-      if {abs($lead_new - $lead_target) < [lindex $best 0]} {
-        set best [list [expr {abs($lead_new - $lead_target)}] $master $lead_new $slew]
+    set slew_bound [expr {max($slew_limit, [get_property $clock_pin slew_max])}]
+    set best [best_tap_master $report $name $tap $clock_pin $register_pins $lead_target $slew_bound $masters]
+    set input_net $tap_net
+    for {set move 0} {$move < $max_moves && [lindex $best 2] < $trim_low} {incr move} {
+      set driver [net_driver_iterm $input_net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} break
+      $tap_input disconnect
+      $tap_input connect $upper
+      set moved [best_tap_master $report $name $tap $clock_pin $register_pins $lead_target $slew_bound $masters]
+      if {[lindex $moved 0] >= [lindex $best 0]} {
+        $tap_input disconnect
+        $tap_input connect $input_net
+        break
       }
+      set best $moved
+      set input_net $upper
     }
     lassign $best distance master lead_new slew
     $tap swapMaster $master
-    puts $report [format "%-22s %9.1f %9.1f %-20s %-20s %9.1f %9.1f" \
-        $name $regs_mean $lead [$built getName] [$master getName] $lead_new $slew]
-    if {$master ne $built} {
+    puts $report [format "%-22s %9.1f %9.1f %-20s %-20s %9.1f %9.1f  %s" \
+        $name $regs_mean $lead [$built getName] [$master getName] $lead_new $slew [$input_net getName]]
+    if {$master ne $built || $input_net ne $tap_net} {
       incr trimmed
     }
   }
