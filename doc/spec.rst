@@ -890,7 +890,13 @@ amounts and aimed at 70 to 110 ps. On the routed block the
 ECO measures each lead again on the extracted wires, and a macro whose
 lead lies outside 68 to 92 ps gets its tap buffer in the size and
 threshold flavour (``BUFx3`` to ``BUFx16f``) that brings the lead nearest
-80 ps, with the clock pin's slew within 150 ps at SS. The lead is
+80 ps, with the clock pin's slew within 150 ps at SS, or within its slew
+as built where that is more. Where no size brings the lead up to 68 ps
+and a buffer of the tree drives the tap net, the tap buffer takes its
+input from the net ahead of that buffer, one buffer delay earlier, and
+the sizes are tried again; this repeats, three times at most, while it
+brings the lead nearer 80 ps. The block is then routed again with the
+ECO's other edits. The lead is
 made of cell delay, so at FF it is about half of the SS figure; there it
 is reported, and sign-off's setup and hold at the macro pins decide.
 
