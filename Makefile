@@ -143,7 +143,7 @@ $(RESULTS)/5_3_eco_before.spef: $(RESULTS)/5_2_route.odb $(call stamp,flow/eco_e
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_before.spef
-$(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl flow/final_swap.tcl))
+$(eval $(call stage,6_final,5_3_eco,final,$(CONSTRAINTS) flow/clock_report.tcl flow/sram_trim.tcl flow/final_swap.tcl))
 
 # The final stage's threshold swaps run in a session of their own
 $(RESULTS)/6_final.odb: private RUN_AFTER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_swap.tcl RUN_LOG_NAME_STEM=6_final_swap

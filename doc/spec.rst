@@ -896,7 +896,13 @@ and a buffer of the tree drives the tap net, the tap buffer takes its
 input from the net ahead of that buffer, one buffer delay earlier, and
 the sizes are tried again; this repeats, three times at most, while it
 brings the lead nearer 80 ps. The block is then routed again with the
-ECO's other edits. The lead is
+ECO's other edits. The moved input has no wire while the sizes are
+tried, so the final stage measures every lead once more on the extracted
+wires, and a lead still outside 68 to 92 ps takes the threshold flavour
+of its tap buffer that brings it nearest 80 ps, with no new hold or setup
+miss and the clock pin's slew within its routed value or 150 ps, and
+never over 200 ps (the macro's clock tables end at 227 ps). Flavours
+share a footprint, so no wire changes. The lead is
 made of cell delay, so at FF it is about half of the SS figure; there it
 is reported, and sign-off's setup and hold at the macro pins decide.
 
