@@ -25,21 +25,27 @@ proc worst_ps {min_max} {
 # ---------------------------------------------------------------------
 
 # The ECO judges each SRAM lead before its reroute, and a tap that it
-# moved up the tree has no wire on its new input then (route-14's
-# database: 79.1 ps on that estimate for u_grid.g0, 66 to 70 ps with the
-# branch's wire added). Here, on the extracted wires, a lead outside 68
+# moved up the tree has no wire on its new input then (u_grid.g0 on
+# route-15: 79.1 ps on that estimate, 71.5 ps on the final extraction).
+# Here, on the extracted wires, a lead outside 68
 # to 92 ps at SS takes the threshold flavour of its tap buffer that brings
 # it nearest 80 ps. A flavour stands only with the clock pin's slew, the
 # worse of the two corners, within its slew as routed or 150 ps and never
-# over 200 ps (the macro's clock tables end at 227 ps), and without a new
-# hold or setup miss.
+# over 200 ps (the macro's clock tables end at 227 ps). It must also keep
+# the worst hold at its start or 5 ps, whichever is less, and neither the
+# worst setup under zero nor the total negative slack may grow. The hold
+# bound is the block's worst slack, so a swap that takes the macro's own
+# pins under 5 ps is refused (on route-14, _R on u_grid.g0 would have
+# given 0.57 ps at FF). A lead left outside 60 to 100 ps is reported and
+# fails the own check on the final layout.
 proc sram_lead_at {register_pins clock_pin corner} {
   return [expr {[mean [late_arrivals $register_pins $corner]] - [late_pin_arrival $clock_pin $corner]}]
 }
 
 set block [ord::get_db_block]
-set hold_start [worst_ps min]
-set setup_start [worst_ps max]
+set hold_floor [expr {min(5.0, [worst_ps min])}]
+set setup_floor [expr {min(0.0, [worst_ps max])}]
+set total_start [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set tap_swaps 0
 set report [open $::env(REPORTS_DIR)/6_sram_lead.rpt w]
 puts $report "SRAM clock lead on the extracted wires, tap buffer as routed and as swapped (ps)"
@@ -50,14 +56,22 @@ foreach macro [$block getInsts] {
   set register_pins [sram_register_pins $name]
   set clock_pin [sta::find_pin "$name/clk"]
   set tap [$block findInst "${name}_clock_tap"]
-  if {$tap eq "NULL" || ![llength $register_pins]} {
+  if {$tap eq "NULL" || [[$macro findITerm clk] getNet] ne [[$tap findITerm Y] getNet]} {
     close $report
-    error "$name: no tap buffer or no input register"
+    error "$name: its clock pin is not driven by ${name}_clock_tap"
+  }
+  if {![llength $register_pins]} {
+    close $report
+    error "$name: no clocked register drives its inputs"
   }
   set routed [$tap getMaster]
   set lead [sram_lead_at $register_pins $clock_pin slow]
+  set outcome "-"
   if {($lead < 68.0 || $lead > 92.0)
-      && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$routed getName] -> stem flavour]} {
+      && ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$routed getName] -> stem flavour]} {
+    set outcome "no flavours"
+  } elseif {$lead < 68.0 || $lead > 92.0} {
+    set outcome "none better"
     set slew_bound [expr {min(200.0, max(150.0, [get_property $clock_pin slew_max]))}]
     set best [list [expr {abs($lead - 80.0)}] $routed]
     foreach other {SL L R} {
@@ -66,20 +80,26 @@ foreach macro [$block getInsts] {
       $tap swapMaster $master
       set lead_new [sram_lead_at $register_pins $clock_pin slow]
       if {[get_property $clock_pin slew_max] <= $slew_bound
-          && [worst_ps min] >= min(0.0, $hold_start) && [worst_ps max] >= min(0.0, $setup_start)
+          && [worst_ps min] >= $hold_floor && [worst_ps max] >= $setup_floor
+          && [sta::time_sta_ui [sta::total_negative_slack_cmd max]] >= $total_start
           && abs($lead_new - 80.0) < [lindex $best 0]} {
         set best [list [expr {abs($lead_new - 80.0)}] $master]
       }
     }
     $tap swapMaster [lindex $best 1]
     if {[lindex $best 1] ne $routed} {
+      set outcome [[lindex $best 1] getName]
       incr tap_swaps
     }
   }
+  set lead_final [sram_lead_at $register_pins $clock_pin slow]
+  set slew_final [get_property $clock_pin slew_max]
   puts $report [format "%-22s %-22s %-22s %9.1f %9.1f %9.1f %9.1f" $name [$routed getName] \
-      [expr {[$tap getMaster] eq $routed ? "-" : [[$tap getMaster] getName]}] $lead \
-      [sram_lead_at $register_pins $clock_pin slow] [sram_lead_at $register_pins $clock_pin fast] \
-      [get_property $clock_pin slew_max]]
+      $outcome $lead $lead_final [sram_lead_at $register_pins $clock_pin fast] $slew_final]
+  if {$lead_final < 60.0 || $lead_final > 100.0 || $slew_final > 200.0} {
+    utl::report [format "Final: %s leads by %.1f ps at SS with %.1f ps of clock slew, outside 60 to 100 ps or over 200 ps" \
+        $name $lead_final $slew_final]
+  }
 }
 close $report
 utl::report "Final: $tap_swaps SRAM tap buffers swapped to another flavour"
