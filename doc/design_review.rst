@@ -854,3 +854,237 @@ read in the adjacent cycles; a packet that had started at ``net_in`` when
 FOLD ended; ``rst_n`` falling before, at and after the edge that raises a
 request, while the core carries it out, just before and after the edge that
 sets ``apb_pready`` and while it is high, short resets included.
+
+10. Review of the SRAM tap move and the final lead trim
+=======================================================
+
+Two changes to the SRAM lead rules of section 12.3 were reviewed, each
+with only the requirements, the changed section and the changed scripts.
+The first lets the ECO's trim keep a clock pin's slew as built where it is
+over 150 ps and move a tap whose lead no size lifts to 68 ps up the tree,
+a buffer at a time. It was worked through on route-14's routed database
+and extraction, with the trim run in memory and the wire that a moved
+input lacks added to a copy of the extraction as a 7 um or a 25 um branch.
+The second, made after the first review, has the final stage measure
+every lead on the final extraction and trim a tap's threshold flavour. It
+was worked through on route-14's final database, every tap tried in each
+flavour. Neither review judged a layout run. The dispositions give the
+figures of route-15, which carries both changes (make sram-lead and
+sign-off on its final database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-64
+     - ``u_grid.g0`` as on route-14, step by step. The slew bound becomes
+       the 190.7 ps as built, no size on ``delaynet_82_clk`` passes 50.7 ps,
+       one move gives 67.6 ps and a second, to
+       ``clknet_1_1__leaf_clk_grid``, 79.1 ps with ``BUFx16f_ASAP7_75t_R``.
+       On that estimate hold into the macro at FF rises from 0.3 to
+       23.4 ps and the other slacks follow the lead about one for one.
+     - None
+     - No change. Route-15's ECO made exactly these two moves.
+     - ``5_3_sram_trim.rpt``
+   * - DR-65
+     - A moved input pin is timed with no wire and no load, so the lead is
+       overrated. With a 7 um or 25 um branch the lead reads 69.6 or
+       66.0 ps at SS instead of 79.1 ps, and 12.8 or 9.3 ps at FF instead
+       of 22.6 ps, leaving 6 to 10 ps over the own check's 60 ps.
+     - High
+     - Accepted in part. The final stage measures every lead again on the
+       final extraction and can trim the flavour (DR-79 to DR-90). The
+       ECO's estimate is unchanged. On route-15 ``g0`` reads 71.5 ps at SS
+       and 14.7 ps at FF, 7.6 ps under the ECO's estimate, and no flavour
+       swap was needed.
+     - ``6_sram_lead.rpt``, ``make sram-lead``
+   * - DR-66
+     - The lead of ``g0`` is mostly the tap's 91 um output wire (84 ps at
+       SS, 80 ps at FF), so the plan's statement that the FF lead is about
+       half the SS one fails for it, and the move buys SS lead with
+       buffer delay that shrinks at FF.
+     - Medium
+     - Open. Placing the tap buffer beside the clock pin is a change to
+       the clock tap stage, which lays the block out again from the tree
+       on. The plan now states that a tap on a long wire keeps less lead
+       at FF. Sign-off's hold at FF decides there (route-15: the worst
+       hold into ``g0`` is no longer the block's worst, which is +3.1 ps on
+       a scan path).
+     - Sign-off hold at FF
+   * - DR-67
+     - A lead over 92 ps tries only weaker sizes and never moves down the
+       tree.
+     - None
+     - No change. A lead over 100 ps fails the own check.
+     - ``make sram-lead``
+   * - DR-68
+     - A move is kept when it brings the lead nearer 80 ps, with no upper
+       bound, so a move from 60 ps to 99 ps would stand.
+     - Low
+     - Open. A move will be kept only inside 68 to 92 ps with the next
+       change to the ECO, whose inputs are stamped by content, so any edit
+       lays the block out again from the ECO. Route-15's move ended at
+       79.1 ps.
+     - ``6_sram_lead.rpt``, ``make sram-lead``
+   * - DR-69
+     - A tap net driven by a clock gate, an inverter, a port, or a buffer
+       whose input is not a clock net ends the loop before any change.
+     - None
+     - No change to the code. The plan now states the clock net rule.
+     - n/a
+   * - DR-70
+     - The moved input loads ``clknet_1_1__leaf_clk_grid``, whose
+       registers then arrive 2.2 to 6.5 ps later at SS and up to 4.3 ps at
+       FF, while the ECO's estimate shows them unchanged or earlier, so
+       its hold pass does not see the shift.
+     - Medium
+     - Open, with the estimate (DR-65). Sign-off on route-15's extraction
+       passes hold at every corner, +15.1, +11.2 and +3.1 ps at SS, TT and
+       FF.
+     - Sign-off hold
+   * - DR-71
+     - Each macro is judged once in instance order, so a later move is not
+       checked against macros judged before it.
+     - Low
+     - Accepted in part. The final stage measures every macro after all
+       moves. The ECO's order is unchanged.
+     - ``6_sram_lead.rpt``
+   * - DR-72
+     - Port registers. The move leaves their offsets from the register
+       mean within 0.1 ps and the mean within 0.1 ps.
+     - None
+     - No change. Route-15's port register skew is 26.6 ps at SS, over
+       the 25 ps budget and within the 45.45 ps limit, as on route-14.
+     - Sign-off clocks
+   * - DR-73
+     - The relaxed slew rule has no ceiling, while the macro's clock
+       tables end at 227 ps, and nothing checks the clock pin's slew after
+       routing.
+     - Medium
+     - Accepted in part. The final stage never takes a flavour over
+       200 ps and names a macro whose clock pin is over 200 ps. The ECO's
+       ceiling is open, as in DR-68. Route-15: 182.1 ps at ``g0``.
+     - ``6_sram_lead.rpt``
+   * - DR-74
+     - The ECO judges the leads only before its reroute, so the final
+       figure is first seen by the own check.
+     - Medium
+     - Accepted. The final stage measures and reports every lead at SS and
+       FF, and names a lead outside 60 to 100 ps. It does not stop, since
+       the own check fails the layout.
+     - ``6_sram_lead.rpt``, ``make sram-lead``
+   * - DR-75
+     - A tap that moves but keeps its master is not seen as changed, and
+       where nothing else changed the block would not be routed again.
+     - Low
+     - Open, as in DR-68. On route-15 the master changed and 81 cells
+       were added or resized, so the block was routed again.
+     - Router and LVS checks of sign-off
+   * - DR-76
+     - Clock gating, idle power and scan shift.
+     - None
+     - No change. A move cannot cross a gate.
+     - Power ratios, sign-off hold in shift
+   * - DR-77
+     - Timing exceptions and targets.
+     - None
+     - No change. No exception or limit is added or relaxed.
+     - Sign-off exceptions
+   * - DR-78
+     - The trim's comment describes one move where the code made two, the
+       plan called a move one buffer delay where it also gains wire, the
+       report prints the register mean taken before the moves, and the
+       plan bounds the slew at SS where the code reads the worse corner.
+     - Low
+     - Accepted for the plan, which now says that a move gains the
+       buffer's delay and its wire and that the worse corner bounds the
+       slew. The comment and the report column change with the next ECO
+       change, as in DR-68.
+     - n/a
+   * - DR-79
+     - On route-14's final database a flavour moves a lead by +3.8 to
+       +5.3 ps (L to SL) or -6.8 to -9.1 ps (L to R), so ``g0`` ends at
+       48.3 ps, still failing the own check, and the stage gave no warning.
+     - High
+     - Accepted in part. The stage names every macro left outside 60 to
+       100 ps, and the plan gives the flavour step. The lead itself comes
+       from the ECO's move (route-15: 71.5 ps).
+     - ``6_final_swap.log``, ``make sram-lead``
+   * - DR-80
+     - The trial did not exercise a moved tap.
+     - Medium
+     - Closed by route-15, whose final stage measured ``g0``'s moved tap at
+       71.5 ps on the final extraction.
+     - ``6_sram_lead.rpt`` of route-15
+   * - DR-81
+     - A lead over 92 ps (``g1`` forced to SL, 92.6 ps) is brought to
+       79.1 ps with R.
+     - None
+     - No change.
+     - n/a
+   * - DR-82
+     - A tap master without flavours is kept silently, and the stage did
+       not check that the tap drives the macro's clock pin.
+     - Low
+     - Accepted. The stage stops on a tap that does not drive the clock
+       pin and reports "no flavours".
+     - ``6_sram_lead.rpt``
+   * - DR-83
+     - The hold guard compared the block's worst hold with zero, so a
+       flavour that takes ``g0``'s write-data pins from 2.81 to 0.57 ps at
+       FF would stand, and with a negative start new misses down to it
+       were allowed.
+     - Medium
+     - Accepted. A flavour must keep the worst hold at 5 ps or its start,
+       whichever is less, the worst setup at zero or its start, and the
+       total negative slack. The guard is still the block's worst slack
+       rather than the macro's own pins.
+     - Sign-off hold at FF
+   * - DR-84
+     - Setup at the macro pins keeps at least 37.8 ps for every flavour of
+       every tap.
+     - None
+     - No change.
+     - Sign-off setup
+   * - DR-85
+     - Everything that changes is saved, and nothing is saved after an
+       extraction.
+     - None
+     - No change.
+     - Sign-off LVS and DRC
+   * - DR-86
+     - The final stage's timing and clock reports are written before the
+       swaps and no longer match a swapped layout.
+     - Low
+     - Open, as for the setup swaps. Sign-off times the saved database.
+       Route-15 swapped no tap.
+     - Sign-off
+   * - DR-87
+     - The stage reads one extraction into both corners, the own check
+       sign-off's SS and FF extractions. Libraries, corners and registers
+       agree (138, 289 and 278 per macro).
+     - Low
+     - No change. The 8 ps between the two windows allows for the
+       difference. Route-15: 71.5 ps in both for ``g0``.
+     - ``make sram-lead``
+   * - DR-88
+     - The plan's "about half at FF" fails for a tap on a long wire.
+     - Low
+     - Accepted. The plan states it, with ``g0``'s route-15 figures.
+     - n/a
+   * - DR-89
+     - A routed slew over 200 ps is kept.
+     - Low
+     - Accepted in part. The stage names such a macro and does not stop.
+     - ``6_final_swap.log``
+   * - DR-90
+     - Power, clock gating and scan shift. A flavour swap adds under 1 uW
+       of leakage over all 12 taps.
+     - None
+     - No change.
+     - Power ratios

@@ -886,25 +886,34 @@ candidate at SS on the placement estimate. The extracted wires read a
 tap's own wire and the upper levels of the tree faster than that estimate
 (route-9: leads 3 to 10 ps over it on leaf nets, 0.3 ps a micrometre of
 tap wire elsewhere), so each candidate's lead is corrected by those
-amounts and aimed at 70 to 110 ps. On the routed block the
-ECO measures each lead again on the extracted wires, and a macro whose
-lead lies outside 68 to 92 ps gets its tap buffer in the size and
-threshold flavour (``BUFx3`` to ``BUFx16f``) that brings the lead nearest
-80 ps, with the clock pin's slew within 150 ps at SS, or within its slew
-as built where that is more. Where no size brings the lead up to 68 ps
-and a buffer of the tree drives the tap net, the tap buffer takes its
-input from the net ahead of that buffer, one buffer delay earlier, and
-the sizes are tried again; this repeats, three times at most, while it
-brings the lead nearer 80 ps. The block is then routed again with the
-ECO's other edits. The moved input has no wire while the sizes are
-tried, so the final stage measures every lead once more on the extracted
-wires, and a lead still outside 68 to 92 ps takes the threshold flavour
-of its tap buffer that brings it nearest 80 ps, with no new hold or setup
-miss and the clock pin's slew within its routed value or 150 ps, and
-never over 200 ps (the macro's clock tables end at 227 ps). Flavours
-share a footprint, so no wire changes. The lead is
-made of cell delay, so at FF it is about half of the SS figure; there it
-is reported, and sign-off's setup and hold at the macro pins decide.
+amounts and aimed at 70 to 110 ps.
+
+On the routed block the ECO measures each lead again on the extracted
+wires, and a macro whose lead lies outside 68 to 92 ps gets its tap buffer
+in the size and threshold flavour (``BUFx3`` to ``BUFx16f``) that brings
+the lead nearest 80 ps. The clock pin's slew, the worse of the two
+corners, must stay within 150 ps, or within its slew as built where that
+is more. Where no size brings the lead up to 68 ps and the tap net's
+driver is a buffer whose input is a clock net, the tap buffer takes its
+input from that net instead, which gains the buffer's delay and the wire
+to it, and the sizes are tried again. This repeats, three times at most,
+while it brings the lead nearer 80 ps. The block is then routed again
+with the ECO's other edits. A moved input has no wire while the sizes are
+tried, so the final stage measures every lead once more on the final
+extraction. A lead still outside 68 to 92 ps there takes the threshold
+flavour of its tap buffer that brings it nearest 80 ps (on route-14's
+final database, +4 to +5 ps from L to SL and -7 to -9 ps from L to R). The flavour must
+keep the worst hold at 5 ps or its value before, whichever is less, add
+no setup miss, and keep the clock pin's slew within its routed value or
+150 ps and never over 200 ps, since the macro's clock tables end at
+227 ps. Flavours share a footprint, so no wire changes. The stage names
+every macro whose lead is then outside 60 to 100 ps.
+
+The lead is mostly cell delay, so at FF it is about half of the SS figure.
+A tap with a long wire to its pin keeps less at FF, because the wire's
+delay does not scale with the cells (``u_grid.g0`` on route-15: 71.5 ps at
+SS and 14.7 ps at FF, behind about 91 um of wire). At FF the lead is reported,
+and sign-off's setup and hold at the macro pins decide.
 
 An input register is a candidate for the later clock when it is within
 20 ps of missing setup on the placement estimate, because that estimate
