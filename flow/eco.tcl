@@ -391,16 +391,17 @@ if {$route_edits} {
   # bound at the macro clock pin, 150 ps at SS, is under half the 320 ps
   # limit and over route-9's worst as built (143.8 ps, u_ingress.pb0,
   # whose setup and hold passed sign-off at every corner); a clock pin
-  # over it as built may keep its slew. A lead that no master lifts to
-  # 68 ps moves the tap's input up the tree, a buffer at a time, three
-  # times at most.
+  # over it as built may keep its slew up to 200 ps. A lead that no
+  # master lifts to 68 ps moves the tap's input up the tree, a buffer at
+  # a time, three times at most. A moved tap keeps its nets' old wires
+  # until the block is routed again, so the reroute follows any trim.
   set trim_masters {}
   foreach size {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
     foreach trim_vt {SL L R} {
       lappend trim_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$trim_vt]
     }
   }
-  set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 3 $trim_masters]
+  set trimmed [sram_trim $reports/5_3_sram_trim.rpt 80.0 68.0 92.0 150.0 200.0 3 $trim_masters]
   utl::report "ECO: $trimmed SRAM tap buffers resized or moved"
 
   # ---------------------------------------------------------------------
@@ -473,7 +474,7 @@ if {$route_edits} {
 
   set changed_cells [place_and_guide $cells_before]
   summary "After the edits, every net on its global route"
-  if {[llength $changed_cells]} {
+  if {[llength $changed_cells] || $trimmed} {
     route_all $reports/5_3_eco_drc.rpt
   }
 } else {

@@ -20,22 +20,22 @@
 # a BUFx2 or HB cell there took 73 to 334 ps and a slew of 96 to 404 ps.
 #
 # A macro whose clock pin's slew as built is already over slew_limit may
-# take any master that does not make it worse. On route-14 u_grid.g0's
-# tap buffer drove 91 um of wire to a clock pin at the far end of the
-# macro, at 190.7 ps, so every master was refused and the lead stayed at
-# 46.6 ps.
+# take any master that does not make it worse, up to slew_ceiling (the
+# macro's clock tables end at 227 ps). On route-14 u_grid.g0's tap buffer
+# drove 91 um of wire to a clock pin at the far end of the macro, at
+# 190.7 ps, so every master was refused and the lead stayed at 46.6 ps.
 #
-# Where no master brings the lead up to trim_low, and the tap net is
-# driven by a buffer of the tree, the tap buffer takes its input from the
-# net ahead of that buffer instead, one buffer delay earlier, and the
-# masters are tried again there. The move stands if it brings the lead
-# nearer lead_target, and repeats while the lead stays under trim_low,
-# max_moves times at most. The register mean is measured again for each
-# master, since a move takes a load off the tree below it. On route-14 u_grid.g0's tap hung on delaynet_82_clk,
-# below the delay buffer delaybuf_82_clk, whose input pin lies 0.2 um from
-# the tap buffer's; on the extracted wires its best lead went from 50.6
-# to 67.6 ps (BUFx12f_ASAP7_75t_SL). The moved input pin has no extracted
-# wire until the block is routed again, which eco.tcl does next.
+# Where no master brings the lead up to trim_low, and the tap net's driver
+# is a buffer whose input is a clock net, the tap buffer takes its input
+# from that net instead and the masters are tried again there. A move
+# stands if it brings the lead nearer lead_target without passing
+# trim_high, and repeats while the lead stays under trim_low, max_moves
+# times at most. The register mean is measured again for each master,
+# since a move takes a load off the tree below it. A moved input has no
+# extracted wire until the block is routed again, so its lead reads high:
+# u_grid.g0 on route-15 moved twice, to clknet_1_1__leaf_clk_grid as
+# BUFx16f_ASAP7_75t_R, at 79.1 ps here and 71.5 ps on the final
+# extraction. The final stage measures every lead again.
 
 # Lead of a macro at one corner: the mean late arrival at the clock pins
 # of the registers that drive its inputs, less the late arrival at its
@@ -91,10 +91,11 @@ proc best_tap_master {report name tap clock_pin register_pins lead_target slew_b
 }
 
 # Returns the number of tap buffers resized or moved
-proc sram_trim {report_file lead_target trim_low trim_high slew_limit max_moves masters} {
+proc sram_trim {report_file lead_target trim_low trim_high slew_limit slew_ceiling max_moves masters} {
   set block [ord::get_db_block]
   set report [open $report_file w]
   puts $report "SRAM clock lead at SS on the extracted wires, with the tap buffer as built and as trimmed (ps)"
+  puts $report "The register mean is taken after any move, the first lead before it."
   puts $report [format "%-22s %9s %9s %-20s %-20s %9s %9s  %s" macro regs_mean lead tap_buffer trimmed_to lead_new slew_new tap_input]
   set trimmed 0
   foreach macro [$block getInsts] {
@@ -121,7 +122,7 @@ proc sram_trim {report_file lead_target trim_low trim_high slew_limit max_moves 
           $name $regs_mean $lead [$built getName] "-" "" "" [$tap_net getName]]
       continue
     }
-    set slew_bound [expr {max($slew_limit, [get_property $clock_pin slew_max])}]
+    set slew_bound [expr {min($slew_ceiling, max($slew_limit, [get_property $clock_pin slew_max]))}]
     set best [best_tap_master $report $name $tap $clock_pin $register_pins $lead_target $slew_bound $masters]
     set input_net $tap_net
     for {set move 0} {$move < $max_moves && [lindex $best 2] < $trim_low} {incr move} {
@@ -132,7 +133,7 @@ proc sram_trim {report_file lead_target trim_low trim_high slew_limit max_moves 
       $tap_input disconnect
       $tap_input connect $upper
       set moved [best_tap_master $report $name $tap $clock_pin $register_pins $lead_target $slew_bound $masters]
-      if {[lindex $moved 0] >= [lindex $best 0]} {
+      if {[lindex $moved 0] >= [lindex $best 0] || [lindex $moved 2] > $trim_high} {
         $tap_input disconnect
         $tap_input connect $input_net
         break
@@ -143,7 +144,8 @@ proc sram_trim {report_file lead_target trim_low trim_high slew_limit max_moves 
     lassign $best distance master lead_new slew
     $tap swapMaster $master
     puts $report [format "%-22s %9.1f %9.1f %-20s %-20s %9.1f %9.1f  %s" \
-        $name $regs_mean $lead [$built getName] [$master getName] $lead_new $slew [$input_net getName]]
+        $name [mean [late_arrivals $register_pins slow]] $lead [$built getName] [$master getName] \
+        $lead_new $slew [$input_net getName]]
     if {$master ne $built || $input_net ne $tap_net} {
       incr trimmed
     }
