@@ -870,7 +870,9 @@ every lead on the final extraction and trim a tap's threshold flavour. It
 was worked through on route-14's final database, every tap tried in each
 flavour. Neither review judged a layout run. The dispositions give the
 figures of route-15, which carries both changes (make sram-lead and
-sign-off on its final database).
+sign-off on its final database). The ECO fixes of DR-68, DR-73, DR-75
+and DR-78 came after route-15's ECO; run again with them from route-14's
+routed database, the flow wrote the same DEF, netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -926,10 +928,9 @@ sign-off on its final database).
      - A move is kept when it brings the lead nearer 80 ps, with no upper
        bound, so a move from 60 ps to 99 ps would stand.
      - Low
-     - Open. A move will be kept only inside 68 to 92 ps with the next
-       change to the ECO, whose inputs are stamped by content, so any edit
-       lays the block out again from the ECO. Route-15's move ended at
-       79.1 ps.
+     - Accepted (commit f4b99d1). A move that takes the lead over 92 ps
+       is taken back. Route-15's move ended at 79.1 ps, and the ECO at
+       f4b99d1 made the same choice.
      - ``6_sram_lead.rpt``, ``make sram-lead``
    * - DR-69
      - A tap net driven by a clock gate, an inverter, a port, or a buffer
@@ -966,9 +967,10 @@ sign-off on its final database).
        tables end at 227 ps, and nothing checks the clock pin's slew after
        routing.
      - Medium
-     - Accepted in part. The final stage never takes a flavour over
-       200 ps and names a macro whose clock pin is over 200 ps. The ECO's
-       ceiling is open, as in DR-68. Route-15: 182.1 ps at ``g0``.
+     - Accepted. The ECO's trim and the final stage never take a master
+       over 200 ps (commits f4b99d1 and 89cfb4b), and the final stage names
+       a macro whose clock pin is over 200 ps. Route-15: 182.1 ps at
+       ``g0``.
      - ``6_sram_lead.rpt``
    * - DR-74
      - The ECO judges the leads only before its reroute, so the final
@@ -982,8 +984,9 @@ sign-off on its final database).
      - A tap that moves but keeps its master is not seen as changed, and
        where nothing else changed the block would not be routed again.
      - Low
-     - Open, as in DR-68. On route-15 the master changed and 81 cells
-       were added or resized, so the block was routed again.
+     - Accepted (commit f4b99d1). The block is routed again whenever a
+       tap was trimmed. On route-15 the master changed and 81 cells were
+       added or resized, so the block was routed again in any case.
      - Router and LVS checks of sign-off
    * - DR-76
      - Clock gating, idle power and scan shift.
@@ -1001,10 +1004,10 @@ sign-off on its final database).
        report prints the register mean taken before the moves, and the
        plan bounds the slew at SS where the code reads the worse corner.
      - Low
-     - Accepted for the plan, which now says that a move gains the
-       buffer's delay and its wire and that the worse corner bounds the
-       slew. The comment and the report column change with the next ECO
-       change, as in DR-68.
+     - Accepted. The plan says that a move gains the buffer's delay and
+       its wire and that the worse corner bounds the slew, and the comment
+       and the report's register mean (taken after the moves) follow the
+       code (commit f4b99d1).
      - n/a
    * - DR-79
      - On route-14's final database a flavour moves a lead by +3.8 to

@@ -893,12 +893,13 @@ wires, and a macro whose lead lies outside 68 to 92 ps gets its tap buffer
 in the size and threshold flavour (``BUFx3`` to ``BUFx16f``) that brings
 the lead nearest 80 ps. The clock pin's slew, the worse of the two
 corners, must stay within 150 ps, or within its slew as built where that
-is more. Where no size brings the lead up to 68 ps and the tap net's
-driver is a buffer whose input is a clock net, the tap buffer takes its
-input from that net instead, which gains the buffer's delay and the wire
-to it, and the sizes are tried again. This repeats, three times at most,
-while it brings the lead nearer 80 ps. The block is then routed again
-with the ECO's other edits. A moved input has no wire while the sizes are
+is more, and never over 200 ps. Where no size brings the lead up to 68 ps
+and the tap net's driver is a buffer whose input is a clock net, the tap
+buffer takes its input from that net instead, which gains the buffer's
+delay and the wire to it, and the sizes are tried again. This repeats,
+three times at most, while it brings the lead nearer 80 ps and not over
+92 ps. The block is then routed again with the ECO's other edits, also
+when a tap was the only change. A moved input has no wire while the sizes are
 tried, so the final stage measures every lead once more on the final
 extraction. A lead still outside 68 to 92 ps there takes the threshold
 flavour of its tap buffer that brings it nearest 80 ps (on route-14's

@@ -174,14 +174,30 @@ power ratios, design metrics (99.13% of 12,229 flops behind gates, SLVT
 (12,223 flops), the four-state reset simulation, the floorplan rules, the
 SRAM lead (section 1), and the views with their read-back.
 
-6. Open
+6. The ECO again with its review fixes
+======================================
+
+The review of the tap move (design review section 10) asked for a slew
+ceiling of 200 ps in the trim, no move that takes a lead over 92 ps, the
+reroute after a trim that changes no other cell, and the register mean
+after the moves in the trim's report (DR-68, DR-73, DR-75, DR-78).
+Commit f4b99d1 makes them. Its ``make signoff SIGNOFF_THREADS=8`` on
+another copy of route-14's build folder ran the ECO (21:50 to 22:47) and
+the final stage again. The trim made the same choice (``u_grid.g0`` to
+``clknet_1_1__leaf_clk_grid`` as ``BUFx16f_ASAP7_75t_R``, 79.1 ps), the
+ECO the same counts, and the final stage the same 18 swaps, and its
+``6_final.def`` and ``6_final.v`` equal route-15's byte for byte, with
+``6_final.spef`` equal but for its date line. That make was stopped at
+the sign-off, which the release ran on the same database
+(``release-1.5.rst``). Route-15's layout is thus also the flow's at
+f4b99d1.
+
+7. Open
 =======
 
 * The ECO's estimate of a moved tap's lead has no wire on the new input
   (DR-65, DR-70), and a tap on a long wire keeps little lead at FF
-  (DR-66). The ECO's slew ceiling, its bound on a move and its reroute
-  after a tap-only trim (DR-68, DR-73, DR-75) are not in this layout's
-  flow.
+  (DR-66).
 * The register mean is 386.1 ps at SS against about 300 ps
   (specification 12.3, design review DR-45).
 * Port register skew is 26.6 ps at SS (limit 45.45 ps, budget 25 ps).

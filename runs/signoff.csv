@@ -9,16 +9,16 @@ hfe,bench_power_to_ns,3110.69
 hfe,bench_quarter_from_ns,2357.13
 hfe,bench_quarter_to_ns,9344.61
 hfe,bench_unfold_flits_per_kcycle,1000
-hfe,cell_area_um2,9034.95
+hfe,cell_area_um2,9034.35
 hfe,core_area_um2,45355.5
 hfe,die_area_um2,47214.7
 hfe,excepted_endpoints,9280
 hfe,exceptions,22
-hfe,hold_slack_ns,0.002809
+hfe,hold_slack_ns,0.003132
 hfe,max_delays_ns,10.909
 hfe,period_ns,0.909
-hfe,power_mw,87.1008
-hfe,setup_slack_ns,0.002544
+hfe,power_mw,87.0976
+hfe,setup_slack_ns,0.001158
 hfe,synth_cells,50957
 hfe,timed_endpoints,54816
-hfe,wire_length_um,671648
+hfe,wire_length_um,670789
