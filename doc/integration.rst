@@ -16,16 +16,18 @@ clock, power and time the block from its hand-off views. Port behaviour and
 registers are given in Lirone-HFE ports and registers, and section numbers
 below refer to the specification (Lirone-HFE halo fold and unfold engine).
 
-The views and every figure in these notes come from release 1.4 (commit
-06e17bb), whose layout is run route-14, and whose final database and
-sign-off output the views were built from. Its sign-off passed, and every
-project's own check but the SRAM clock lead of ``u_grid.g0`` (44.2 ps at
-SS, against 60 to 100 ps). Against release 1.3 (commit 140e435, layout
-route-13) the RTL carries the repairs of the STATUS busy flags and of the
-APB register file's reset cones, the register mean is 7 to 9 ps later at
-every corner, and the port registers stand closer to it. The ``clk`` pin's
-capacitance is 4.03 fF at SS (release 1.3: 4.35 fF; release 1.1, before
-the clock trunk of section 12.3: 15.29 fF). Release 1.0 (commit 71814f3, layout route-9) carried an
+The views and every figure in these notes come from release 1.5 (commit
+df111e8), whose layout is run route-15, and whose final database and
+sign-off output the views were built from. The figures were read from
+the views of route-15's sign-off, which equal the release's but for the
+date line of the parasitics. Its sign-off passed, and every project's own
+check. Against release 1.4 (commit 06e17bb, layout
+route-14) the RTL is the same, and the clock tap of ``u_grid.g0`` hangs
+two buffers higher in the tree, which gives that macro 71.5 ps of clock
+lead at SS where release 1.4 had 44.2 ps. The register means moved by
+0.6 ps at most. The ``clk`` pin's capacitance is 4.04 fF at SS (release
+1.4: 4.03 fF; release 1.1, before the clock trunk of section 12.3:
+15.29 fF). Release 1.0 (commit 71814f3, layout route-9) carried an
 unknown ``blk_done_valid`` in a four-state simulation after reset, which
 later releases no longer have (section 4.2).
 Each table names its run, so a later run replaces the tables as they
@@ -40,7 +42,7 @@ stand.
 ``make views`` writes the views into ``build/views`` from the final database
 and the outputs of ``make signoff-run`` and ``make power-runs``. ``make
 views-check`` first shows a spoiled copy of the views failing, then reads
-each view back with the tool that uses it. On the views of release 1.4 it
+each view back with the tool that uses it. On the views of release 1.5 it
 passed, with the same 1,159 ports in the netlist, the abstract and the three
 timing models. The files and their readers are listed below.
 
@@ -135,8 +137,8 @@ listed below, with the pin capacitance from the timing models.
 =======  =====================  =============  =============  =============  ===========
 Clock    Period                 SS (fF)        TT (fF)        FF (fF)        Run
 =======  =====================  =============  =============  =============  ===========
-clk      909 ps (1.1 GHz)       4.03           4.21           4.49           release 1.4
-pclk     10 ns (100 MHz)        7.10           7.46           8.01           release 1.4
+clk      909 ps (1.1 GHz)       4.04           4.22           4.50           release 1.5
+pclk     10 ns (100 MHz)        7.06           7.42           7.97           release 1.5
 =======  =====================  =============  =============  =============  ===========
 
 The insertion delay of each clock from its pin is listed below for the
@@ -153,12 +155,12 @@ the way the sign-off measures it.
 Clock    Corner  Earliest sink    Latest sink      Register mean    Run
                  (ps)             (ps)             (ps)
 =======  ======  ===============  ===============  ===============  ===========
-clk      SS      216.1            409.9            371.5            release 1.4
-clk      TT      169.2            312.2            282.2            release 1.4
-clk      FF      142.7            258.6            231.9            release 1.4
-pclk     SS      87.7             98.6             93.6             release 1.4
-pclk     TT      66.1             74.6             70.4             release 1.4
-pclk     FF      54.0             61.2             57.4             release 1.4
+clk      SS      216.6            411.1            372.1            release 1.5
+clk      TT      169.8            312.8            282.7            release 1.5
+clk      FF      143.3            259.3            232.3            release 1.5
+pclk     SS      87.8             98.6             93.8             release 1.5
+pclk     TT      66.1             74.6             70.5             release 1.5
+pclk     FF      54.0             61.2             57.5             release 1.5
 =======  ======  ===============  ===============  ===============  ===========
 
 The chip's tree should treat the ``clk`` and ``pclk`` pins as sinks whose
@@ -169,7 +171,7 @@ earliest and latest sink lies inside the block and is signed off there. For
 synchronizer, and the SRAM clock pins come next; both lead the registers
 on purpose (section 12.3). ``hfe.sdc`` keeps a ``BUFx4`` driver
 ahead of the pin, as the sign-off does, which puts its mean and reference
-later (385.5 ps for ``clk`` at SS in the release's sign-off).
+later (386.1 ps for ``clk`` at SS in the release's sign-off).
 
 4.2 Resets
 ----------
@@ -246,32 +248,32 @@ For the chip this means the following.
   after the reference edge, and its outputs change no earlier than that
   edge. The chip's own hold at its capturing registers rests on the
   clock-to-output arcs of the timing models.
-* Release 1.4 meets every budget at every corner. The least margin is on
-  the solver port at SS: 2.5 ps on the request valid (``sol_req_valid``
-  into ``u_solver.sreq_data[42]``) and 4.1 ps on the response data
+* Release 1.5 meets every budget at every corner. The least margin is on
+  the solver port at SS: 1.7 ps on the request data (``sol_req_data[9]``
+  into ``u_solver.skid_data_q[9]``) and 1.2 ps on the response data
   (``sol_rsp_data[37]``).
 
 6. Scan
 =======
 
 The block has full scan with mux-D scan flops. Only the reset synchronizers
-are outside the chains. The chains of release 1.4 are listed below; within
+are outside the chains. The chains of release 1.5 are listed below; within
 each chain the flops follow the clock tree (specification section 13).
 
 =======  ================================  =======  ============  ===========
 Chain    Ports                             Clock    Flops         Run
 =======  ================================  =======  ============  ===========
-0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.4
-1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.4
-8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.4
-Total                                               12,223        release 1.4
+0        ``scan_in[0]``, ``scan_out[0]``   clk      1,521         release 1.5
+1 to 7   ``scan_in[i]``, ``scan_out[i]``   clk      1,520 each    release 1.5
+8        ``scan_in[8]``, ``scan_out[8]``   pclk     62            release 1.5
+Total                                               12,223        release 1.5
 =======  ================================  =======  ============  ===========
 
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` holds
 the reset synchronizers inactive. Both are held low in functional
 operation. Shift runs with both high and both clocks at 100 MHz (10 ns),
 with half a period (5 ns) outside the block on every port. A full load
-takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.4 shift setup has
+takes 1,521 shift cycles, 15.2 us at 100 MHz. In release 1.5 shift setup has
 4.52 ns of slack at SS, and the shift of every bit through all nine chains
 passed in simulation of the final netlist. Capture, with ``scan_mode`` high
 and ``scan_en`` low, is not one of the timed modes.
@@ -295,10 +297,10 @@ listed below in um from the block's south-west corner.
 ==========  =========  =========  =========  =========  ===========
 y (um)      x 36.24    x 86.24    x 136.24   x 186.24   Run
 ==========  =========  =========  =========  =========  ===========
-181.11      VSS        VDD        VSS        VDD        release 1.4
-131.11      VDD        VSS        VDD        VSS        release 1.4
-81.11       VSS        VDD        VSS        VDD        release 1.4
-31.11       VDD        VSS        VDD        VSS        release 1.4
+181.11      VSS        VDD        VSS        VDD        release 1.5
+131.11      VDD        VSS        VDD        VSS        release 1.5
+81.11       VSS        VDD        VSS        VDD        release 1.5
+31.11       VDD        VSS        VDD        VSS        release 1.5
 ==========  =========  =========  =========  =========  ===========
 
 The IR figures of section 7.2 hold for these positions. A chip bump grid
@@ -314,13 +316,13 @@ budget. The analysis feeds the grid at the bump pads, so the drop in the
 bumps, the package and the chip's supply network above M9 lies outside this
 share. Drop is linear in current, so the sign-off limit at full load is
 3 / 1.25 = 2.4%, or 16.8 mV of the 0.7 V typical supply. The static drop of
-release 1.4 at its full-load power (section 7.3) is listed below.
+release 1.5 at its full-load power (section 7.3) is listed below.
 
 =====  ==================  ===========  ====================  ===========  ===========
 Rail   At full load        Limit        At 1.25 times         Share        Run
 =====  ==================  ===========  ====================  ===========  ===========
-VDD    2.221%              2.4%         2.78%                 3%           release 1.4
-VSS    2.062%              2.4%         2.58%                 3%           release 1.4
+VDD    2.217%              2.4%         2.77%                 3%           release 1.5
+VSS    2.063%              2.4%         2.58%                 3%           release 1.5
 =====  ==================  ===========  ====================  ===========  ===========
 
 7.3 Power
@@ -328,15 +330,15 @@ VSS    2.062%              2.4%         2.58%                 3%           relea
 
 ``power.txt`` and the three JSON reports give the block's power for three
 loads at the typical corner, each from a gate-level bench run on the final
-netlist with extracted parasitics. The figures of release 1.4 are listed below.
+netlist with extracted parasitics. The figures of release 1.5 are listed below.
 
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 Load      Bench run          Total (mW)  SRAM (mW)   Cells (mW)  Clock (mW)  Leakage     Run
                                                                              (mW)
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
-Idle      ``test=quarter``   28.99       27.55       1.45        0.57        1.64        release 1.4
-Quarter   ``test=quarter``   68.20       57.25       10.94       4.12        1.63        release 1.4
-Full      ``test=workload``  87.10       57.51       29.59       7.42        1.63        release 1.4
+Idle      ``test=quarter``   28.99       27.55       1.45        0.57        1.64        release 1.5
+Quarter   ``test=quarter``   68.19       57.25       10.94       4.11        1.63        release 1.5
+Full      ``test=workload``  87.10       57.51       29.59       7.41        1.63        release 1.5
 ========  =================  ==========  ==========  ==========  ==========  ==========  ===========
 
 8. Estimates

@@ -61,6 +61,8 @@ route-13      9b031bf     GDS, sign-off    +0.1      0         +4.5      0      
 release-1.3   9b031bf     sign-off         +0.1      0         +4.5      0           0        26,719
 route-14      bb32b80     GDS, sign-off    +2.5      0         +2.8      0           0        26,685
 release-1.4   bb32b80     sign-off         +2.5      0         +2.8      0           0        26,685
+route-15      bb32b80     GDS, sign-off    +1.2      0         +3.1      0           0        26,685
+release-1.5   bb32b80     sign-off         +1.2      0         +3.1      0           0        26,685
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -76,8 +78,8 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 (its row gives trial t7 at global routing), ``route-8.rst``, ``route-9.rst``,
 ``release-1.0.rst``, ``route-10.rst``, ``route-11.rst``, ``release-1.1.rst``,
 ``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst``,
-``cts-4.rst``, ``route-13.rst``, ``release-1.3.rst``, ``route-14.rst`` and
-``release-1.4.rst``.
+``cts-4.rst``, ``route-13.rst``, ``release-1.3.rst``, ``route-14.rst``,
+``release-1.4.rst``, ``route-15.rst`` and ``release-1.5.rst``.
 Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
 of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
 route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
@@ -100,6 +102,14 @@ Release 1.4 is commit 06e17bb (the RTL of bb32b80). Its layout is route-14,
 the flow of commit b5fda71 (the same flow inputs) to the GDS, on which
 06e17bb's own ``make signoff`` ran no layout stage again; its row is the
 release bars' run on route-14's database.
+Release 1.5 is commit df111e8 (the RTL of bb32b80). Its layout is
+route-15, which took route-14's databases to the routed block and ran
+the ECO of commit 0eca2e4 (the SRAM tap moved up the tree) and the final
+stage of commit 89cfb4b (the SRAM lead measured on the final extraction);
+the ECO again at f4b99d1, with its review's fixes, wrote the same DEF,
+netlist and extraction. On that build the release's own ``make signoff``
+ran no layout stage again, and its row is the release bars' run on
+route-15's database.
 Route-10 lays out commit 9c2a20f (the RTL of 9b031bf); its sign-off fails
 on slew at FF, which its row does not show (``route-10.rst``); route-11's
 fails only on the two pending rows for that slew, which then had nothing
