@@ -99,8 +99,7 @@ End of a fold                   FOLD moves to SOLVE and sets FOLD_DONE at the se
                                 falls at the edge after that.
 ``sol_req_ready`` at UNFOLD     Falls one cycle after the phase changes to UNFOLD
 Solver port rate                With ``sol_req_valid`` and ``sol_rsp_ready`` held high, the
-                                port takes a write in every cycle and a read in every second
-                                cycle
+                                port sustains one write per cycle and one read per two cycles
 APB access                      At least one wait state
 ``apb_irq``                     Follows a change of IRQ_STATUS or IRQ_ENABLE within four
                                 ``pclk`` cycles
