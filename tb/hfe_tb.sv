@@ -1844,7 +1844,6 @@ module hfe_tb;
   task automatic test_unfold();
     real         flits_per_kcycle;
     int          packets_at_start;
-    int          packets_at_end;
     int          stop_after;
     longint      limit;
     load_param("workload");
@@ -1859,7 +1858,9 @@ module hfe_tb;
     flits_per_kcycle = 1000.0 * OUT_FLITS / real'(out_last_edge - out_first_edge + 1);
     figure("unfold_flits_per_kcycle", flits_per_kcycle);
 
-    // second timestep, random back-pressure and STOP in mid-packet
+    // second timestep, random back-pressure and STOP in mid-packet with
+    // net_out_ready held low: STATUS.UNFOLD_BUSY set and FOLD refused until
+    // that packet has been sent, and no further packet
     fold_to_solve("second fold");
     write_grid("potential");
     out_ready_mode = RDY_RANDOM;
@@ -1868,17 +1869,28 @@ module hfe_tb;
     while (out_count < stop_after) begin
       @(tick);
     end
-    packets_at_start = out_pkt + (out_pos != 0 ? 1 : 0);
+    // net_out_ready falls with three or more flits of the packet left, so
+    // the packet in progress cannot end while STATUS is read
+    while (out_pos == 0 || out_pos + 2 > int'(packet_info[out_pkt][15:8])) begin
+      @(tick);
+    end
+    out_ready_mode = RDY_LOW;
+    packets_at_start = out_pkt + 1;
     chk_req_ready_low = 1'b0;
     command(CMD_STOP, 1'b1);
-    packets_at_end = out_pkt + 2;
+    wait_clk(100);
+    reg_expect(REG_STATUS, 32'hF, 32'h8 | PH_IDLE,
+               "UNFOLD_BUSY while the packet in progress at a STOP waits for net_out_ready");
+    command(CMD_FOLD, 1'b0);
+    reg_expect(REG_STATUS, 32'hF, 32'h8 | PH_IDLE, "STATUS after a FOLD refused for UNFOLD_BUSY");
+    out_ready_mode = RDY_RANDOM;
     wait_clk(400);
     out_ready_mode = RDY_HIGH;
     wait_clk(200);
     if (out_pos != 0) begin
       fail($sformatf("egress stops inside packet %0d after STOP", out_pkt));
     end
-    if (out_pkt < packets_at_start || out_pkt > packets_at_end) begin
+    if (out_pkt != packets_at_start) begin
       fail($sformatf("egress ends after %0d packets, STOP came during packet %0d", out_pkt,
                      packets_at_start));
     end
@@ -1886,7 +1898,7 @@ module hfe_tb;
              out_pkt);
     out_expect   = 1'b0;
     chk_out_idle = 1'b1;
-    phase_expect(PH_IDLE, "phase after STOP");
+    reg_expect(REG_STATUS, 32'hF, PH_IDLE, "STATUS once the packet in progress at a STOP is sent");
     reg_expect(REG_IRQ_STATUS, IRQ_UNFOLD_DONE, 32'h0, "UNFOLD_DONE after STOP");
     wait_clk(300);
 
