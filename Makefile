@@ -45,6 +45,13 @@ gate-check: bench
 	bash tb/gate_check.sh --bad build/signoff/bench/bench/models.sv build/gate_check_bad
 	bash tb/gate_check.sh build/signoff/bench/bench/models.sv build/gate_check
 
+# The sign-off bench at tracker sizes 64 and 256, after two copies with a
+# spoiled block index fail; it takes the cell models of the bench build
+.PHONY: tracker-sizes
+tracker-sizes: bench
+	bash tb/tracker_sizes.sh --bad build/signoff/bench/bench/models.sv build/tracker_sizes_bad
+	bash tb/tracker_sizes.sh build/signoff/bench/bench/models.sv build/tracker_sizes
+
 survivors:
 	bash formal/run_bank_given.sh --bad build/bank_given_bad
 	bash formal/run_bank_given.sh build/bank_given
@@ -280,8 +287,9 @@ design-metrics: $(RESULTS)/6_final.odb
 	python3 scripts/design_metrics.py --bad --db $<
 	python3 scripts/design_metrics.py --db $< --floorplan $(RESULTS)/2_1_floorplan.odb
 
-# The test command of CI: bench and mutants, the gate bench, the
-# survivor and solver proofs, the reset race check, the flow through
-# placement, the early sign-off and the floorplan rules
+# The test command of CI: bench and mutants, the gate bench, the bench
+# at the other tracker sizes, the survivor and solver proofs, the reset
+# race check, the flow through placement, the early sign-off and the
+# floorplan rules
 .PHONY: test
-test: bench gate-check survivors solver-equiv race-check place early check-floorplan
+test: bench gate-check tracker-sizes survivors solver-equiv race-check place early check-floorplan

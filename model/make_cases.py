@@ -423,6 +423,11 @@ def build(folder):
     for case in cases:
         case.write(folder)
     write_hex(folder, "blocks.hex", ["%02x" % c for c in m.EXPECTED])
+    # Expected counts at the other two tracker sizes, for the bench built
+    # with TRACKER_ENTRIES = 64 or 256 (tb/tracker_sizes.sh)
+    for entries in (64, 256):
+        write_hex(folder, "blocks_%d.hex" % entries,
+                  ["%02x" % c for c in m.expected_counts(entries)])
     write_hex(folder, "packets.hex",
               ["%02x%02x" % (p.length, p.code | (p.slab << 5)) for p in m.PACKET_LIST])
 

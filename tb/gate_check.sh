@@ -36,34 +36,19 @@ fi
 rm -rf "$build"
 mkdir -p "$build"
 
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-
-# --------------------------------------------------------------------
-# Build and run one variant
-# --------------------------------------------------------------------
+CHECK_NAME="GATE CHECK"
+source tb/bench_build.sh
+bench_lists
 
 # build_and_run NAME RTL_DIR: one log per run in BUILD/NAME
 build_and_run() {
     local name=$1 source=$2
-    local folder=$build/$name
     local files=()
-    mkdir -p "$folder"
     for file in "${rtl[@]}"; do
         files+=("$source/$file")
     done
-    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-            --x-initial unique --x-assign unique -j 4 \
-            --Mdir "$folder/obj" --top-module hfe_gate_tb -o gate_bench \
-            "$models" "${files[@]}" tb/hfe_tb.sv tb/hfe_gate_tb.sv > "$folder/build.log" 2>&1; then
-        echo "GATE CHECK FAIL: $name does not build, see $folder/build.log" >&2
-        exit 1
-    fi
-    printf '%s\n' "${runs[@]}" | xargs -P 4 -I{} bash -c \
-        'log="$1/$(echo "$2" | tr -c "a-z0-9_=\n" _).log"; timeout 300 "$1/obj/gate_bench" +verilator+seed+1 $2 +period_ns=$3 > "$log" 2>&1 || true' \
-        _ "$folder" {} "$period"
+    bench_build "$build/$name" hfe_gate_tb "$models" "${files[@]}" "${bench[@]}" tb/hfe_gate_tb.sv
+    bench_runs "$build/$name"
 }
 
 # --------------------------------------------------------------------
@@ -74,7 +59,7 @@ if [[ $bad -eq 0 ]]; then
     build_and_run rtl "$root"
     status=0
     for run in "${runs[@]}"; do
-        log="$build/rtl/$(echo "$run" | tr -c 'a-z0-9_=\n' _).log"
+        log=$(run_log "$build/rtl" "$run")
         if grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS" "$log" || ! grep -q "^GATE closed" "$log"; then
             echo "FAIL  $run: $(grep -m1 -E 'BENCH FAIL|Error|GATE' "$log" || echo 'no verdict')"
             status=1
@@ -110,23 +95,12 @@ fi
 mutant() {
     local name=$1 message=$2 file=$3 old=$4 new=$5
     local copy=$build/$name/src
-    mkdir -p "$copy/rtl"
-    for source in "${rtl[@]}"; do
-        cp "$source" "$copy/$source"
-    done
-    if [[ $(grep -cF -- "$old" "$copy/$file") -ne 1 ]]; then
-        echo "GATE CHECK FAIL: '$old' is not found exactly once in $file" >&2
-        exit 1
-    fi
-    OLD="$old" NEW="$new" python3 -c "
-import os, sys
-path = sys.argv[1]
-text = open(path).read()
-open(path, 'w').write(text.replace(os.environ['OLD'], os.environ['NEW']))" "$copy/$file"
+    copy_rtl "$copy"
+    replace_once "$copy/$file" "$old" "$new"
     build_and_run "$name" "$copy"
     local caught=()
     for run in "${runs[@]}"; do
-        log="$build/$name/$(echo "$run" | tr -c 'a-z0-9_=\n' _).log"
+        log=$(run_log "$build/$name" "$run")
         if grep -qF "$message" "$log"; then
             caught+=("$run")
         fi

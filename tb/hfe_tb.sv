@@ -4,7 +4,12 @@
 
 `timescale 1ns/1ps
 
-module hfe_tb;
+// TRACKER_ENTRIES is the engine's tracker size that the bench expects. The
+// sign-off bench runs at the engine's default of 128; tb/tracker_sizes.sh
+// builds the bench at 64 and 256 against an engine of the same size.
+module hfe_tb #(
+  parameter int TRACKER_ENTRIES = 128
+);
 
   // ------------------------------------------------------------------
   // Sizes, registers and codes
@@ -14,7 +19,9 @@ module hfe_tb;
   localparam int GRID_FLITS   = 1024;
   localparam int OUT_FLITS    = 1920;
   localparam int PACKETS      = 64;
-  localparam int BLOCKS       = 128;
+  localparam int BLOCKS       = TRACKER_ENTRIES;
+  localparam int BLOCK_BITS   = $clog2(BLOCKS);
+  localparam int BLOCK_MAX    = 40 * 128 / BLOCKS;
   localparam int QUEUE_MAX    = 8192;
   localparam int CONTRIB_MAX  = 32;
   localparam int SUBSET_MAX   = 14;
@@ -105,7 +112,7 @@ module hfe_tb;
   logic         apb_pslverr;
   logic         apb_irq;
   logic         blk_done_valid;
-  logic [6:0]   blk_done_id;
+  logic [BLOCK_BITS-1:0] blk_done_id;
   logic         scan_en;
   logic         scan_mode;
   logic [8:0]   scan_in;
@@ -201,7 +208,7 @@ module hfe_tb;
   logic         s_rsp_ready;
   logic [255:0] s_rsp_data;
   logic         s_blk_valid;
-  logic [6:0]   s_blk_id;
+  logic [BLOCK_BITS-1:0] s_blk_id;
 
   logic         hold_out;
   logic         hold_out_last;
@@ -388,14 +395,24 @@ module hfe_tb;
     return int'(meta[24:15]);
   endfunction
 
-  function automatic int meta_block(input logic [31:0] meta);
-    return int'(meta[31:25]);
-  endfunction
-
+  // Solver flit address {x[4:0], y[3:0], z[3]}; block index as
+  // specification section 8 lists it for each tracker size
   function automatic int block_of_flit(input int addr);
     logic [9:0] a;
     a = 10'(addr);
+    if (BLOCKS == 64) begin
+      return int'({a[9:7], a[4:3], a[0]});
+    end
+    if (BLOCKS == 256) begin
+      return int'({a[9:6], a[4:2], a[0]});
+    end
     return int'({a[9:7], a[4:2], a[0]});
+  endfunction
+
+  // The stream file carries the block index at 128 entries; at the other
+  // sizes it comes from the flit's first point
+  function automatic int meta_block(input logic [31:0] meta);
+    return block_of_flit(meta_addr_a(meta));
   endfunction
 
   function automatic logic [255:0] add_lanes(input logic [255:0] a, input logic [255:0] b);
@@ -446,11 +463,11 @@ module hfe_tb;
     for (int i = 0; i < PACKETS; i++) begin
       packet_info[i] = 16'h0000;
     end
-    $readmemh(case_file("blocks"), blk_exp_raw);
+    $readmemh(case_file(BLOCKS == 128 ? "blocks" : $sformatf("blocks_%0d", BLOCKS)), blk_exp_raw);
     $readmemh(case_file("packets"), packet_info);
     for (int i = 0; i < BLOCKS; i++) begin
       blk_exp[i] = int'(blk_exp_raw[i]);
-      if (blk_exp[i] == 0 || blk_exp[i] > 40) begin
+      if (blk_exp[i] == 0 || blk_exp[i] > BLOCK_MAX) begin
         fail("blocks.hex is missing or damaged");
         finish_run();
       end
@@ -487,6 +504,11 @@ module hfe_tb;
     end
     for (int i = 0; i < stream_total; i++) begin
       meta = meta_of(i);
+      if (meta_added(meta) && BLOCKS == 128 && int'(meta[31:25]) != meta_block(meta)) begin
+        fail($sformatf("stream entry %0d carries block %0d, its address gives %0d", i,
+                       meta[31:25], meta_block(meta)));
+        finish_run();
+      end
       if (meta_added(meta)) begin
         for (int k = 0; k < 2; k++) begin
           addr = (k == 0) ? meta_addr_a(meta) : meta_addr_b(meta);
@@ -540,6 +562,27 @@ module hfe_tb;
 
   function automatic int seg_word(input int segment, input int field);
     return int'(param[4 + 8*segment + field]);
+  endfunction
+
+  // Blocks complete at the end of a segment. The model's figure is for 128
+  // entries. At another size every block is complete when all 128 are,
+  // since both cover every flit of the grid; otherwise the figure is the
+  // bench's count of blocks whose expected flits have all been added.
+  function automatic int seg_blocks(input int segment);
+    int complete;
+    if (BLOCKS == 128) begin
+      return seg_word(segment, 5);
+    end
+    if (seg_word(segment, 5) == 128) begin
+      return BLOCKS;
+    end
+    complete = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (blk_count[b] >= blk_exp[b]) begin
+        complete++;
+      end
+    end
+    return complete;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1583,13 +1626,13 @@ module hfe_tb;
     if (int'(status[1:0]) != seg_word(segment, 6)) begin
       fail($sformatf("%s: phase %0d, model %0d", where, status[1:0], seg_word(segment, 6)));
     end
-    if (int'(status[16:8]) != seg_word(segment, 5)) begin
+    if (int'(status[16:8]) != seg_blocks(segment)) begin
       fail($sformatf("%s: STATUS counts %0d complete blocks, model %0d", where, status[16:8],
-                     seg_word(segment, 5)));
+                     seg_blocks(segment)));
     end
-    if (blk_reports != seg_word(segment, 5)) begin
+    if (blk_reports != seg_blocks(segment)) begin
       fail($sformatf("%s: %0d blocks reported on blk_done, model %0d", where, blk_reports,
-                     seg_word(segment, 5)));
+                     seg_blocks(segment)));
     end
     reg_expect(REG_ERROR, 32'hF, 32'(seg_word(segment, 3)), {where, ": ERROR"});
     if (with_flits) begin
@@ -1770,7 +1813,7 @@ module hfe_tb;
     in_mode = IN_LATENCY;
     seen    = 0;
     paused  = 0;
-    while (in_idx < seg_word(0, 1) || blk_reports < seg_word(0, 5)) begin
+    while (in_idx < seg_word(0, 1) || blk_reports < seg_blocks(0)) begin
       @(tick);
       if (blk_reports != seen) begin
         seen = blk_reports;
@@ -1957,7 +2000,7 @@ module hfe_tb;
     start_ingress(seg_word(segment, 0), seg_word(segment, 1), IN_OFF);
     fold_command(seg_word(segment, 0));
     in_mode = IN_FULL;
-    while (in_idx < seg_word(segment, 1) || blk_reports < seg_word(segment, 5)) begin
+    while (in_idx < seg_word(segment, 1) || blk_reports < seg_blocks(segment)) begin
       @(tick);
       if (chance(4)) begin
         push_request(RQ_READ_FOLD, rand_below(GRID_FLITS), '0);
@@ -3227,6 +3270,7 @@ module hfe_tb;
     if (rand_state == 0) begin
       rand_state = 32'h1;
     end
+    $display("bench: %0d tracker entries", BLOCKS);
     load_common();
     if (!known_test(test_name)) begin
       fail({"unknown test '", test_name, "'"});

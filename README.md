@@ -151,7 +151,7 @@ go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the root clock gate bench, the proof behind mutant survivor 95, the solver port selection's equivalence proof, the register file's reset race check, the flow through placement, early sign-off on the placed database, floorplan rules |
+| `make test` | the test command (CI): model self-test and cases, bench, coverage and mutants, the root clock gate bench, the bench at tracker sizes 64 and 256, the proof behind mutant survivor 95, the solver port selection's equivalence proof, the register file's reset race check, the flow through placement, early sign-off on the placed database, floorplan rules |
 | `make signoff` | the flow from synthesis to GDS, the whole sign-off run (`signoff run signoff/hfe.toml`, both modes, SS, TT and FF), then the project's own checks; outside CI |
 | `make model` | the two Murphi models of the accumulator's ordering protocol, and the same with a planted fault, which must fail |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the RTL |
@@ -160,6 +160,7 @@ go under `build/`.
 | `make views-check` | reads each view back with the tool that uses it, after failing on a spoiled copy |
 | `make hold-report` | the final layout's hold buffers by path class and mode (`flow/hold_report.tcl`), a report |
 | `make gate-check`, `make survivors`, `make solver-equiv` | the root clock gate bench (each unit's gate closed while the unit is idle), the PDR proof for mutant survivor 95 and the solver port selection's equivalence proof, each after its planted fault |
+| `make tracker-sizes` | the sign-off bench's twelve runs against the engine built with `TRACKER_ENTRIES` = 64 and = 256 (the sign-off bench runs at 128 and may not override a parameter), after copies with a block index that misses one coordinate bit fail at each size |
 | `make race-check` | the APB register file synthesized with a copy of the core reset for each register that reads it, each copy on time or 100 ps late, and `rst_n` falling within 200 ps of the edge that ends a SEQ read, which must never end normally with wrong data, after a spoiled copy with the raw reset in the load enables fails |
 | `make power-ratios`, `make design-metrics`, `make scan-sim`, `make reset-sim`, `make sram-lead`, `make check-floorplan` | the project's own checks; the first five each first show a planted fault failing, the floorplan rules run on the good databases only |
 
