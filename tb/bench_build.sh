@@ -2,11 +2,36 @@
 # bench_build.sh    Steps shared by the benches built outside sign-off
 # ====================================================================
 #
-# Sourced from the project's root by tb/gate_check.sh and
-# tb/tracker_sizes.sh. The caller sets CHECK_NAME, the words that start
-# its failure lines, and may set bench_params to Verilator -G options.
+# Sourced by tb/gate_check.sh and tb/tracker_sizes.sh, which then work
+# from the project's root. The caller sets CHECK_NAME, the words that
+# start its failure lines, and may set bench_params to Verilator -G
+# options.
 
 bench_params=()
+
+# bench_start USAGE ARG...: parses [--bad] MODELS BUILD into bad, models
+# and build, checks the model file and empties BUILD
+bench_start() {
+    local usage=$1
+    shift
+    bad=0
+    if [[ "${1:-}" == "--bad" ]]; then
+        bad=1
+        shift
+    fi
+    if [[ $# -ne 2 ]]; then
+        echo "usage: $usage" >&2
+        exit 2
+    fi
+    models=$(realpath -m "$1")
+    build=$(realpath -m "$2")
+    if [[ ! -f "$models" ]]; then
+        echo "$CHECK_NAME FAIL: no cell models at $models" >&2
+        exit 1
+    fi
+    rm -rf "$build"
+    mkdir -p "$build"
+}
 
 # bench_lists: rtl, bench, runs and period from design.json
 bench_lists() {

@@ -15,29 +15,11 @@
 
 set -euo pipefail
 
-bad=0
-if [[ "${1:-}" == "--bad" ]]; then
-    bad=1
-    shift
-fi
-if [[ $# -ne 2 ]]; then
-    echo "usage: bash tb/gate_check.sh [--bad] MODELS BUILD" >&2
-    exit 2
-fi
-models=$(realpath -m "$1")
-build=$(realpath -m "$2")
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
-if [[ ! -f "$models" ]]; then
-    echo "GATE CHECK FAIL: no cell models at $models" >&2
-    exit 1
-fi
-rm -rf "$build"
-mkdir -p "$build"
-
 CHECK_NAME="GATE CHECK"
-source tb/bench_build.sh
+root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/tb/bench_build.sh"
+bench_start "bash tb/gate_check.sh [--bad] MODELS BUILD" "$@"
+cd "$root"
 bench_lists
 
 # build_and_run NAME RTL_DIR: one log per run in BUILD/NAME

@@ -17,29 +17,11 @@
 
 set -euo pipefail
 
-bad=0
-if [[ "${1:-}" == "--bad" ]]; then
-    bad=1
-    shift
-fi
-if [[ $# -ne 2 ]]; then
-    echo "usage: bash tb/tracker_sizes.sh [--bad] MODELS BUILD" >&2
-    exit 2
-fi
-models=$(realpath -m "$1")
-build=$(realpath -m "$2")
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
-if [[ ! -f "$models" ]]; then
-    echo "TRACKER SIZES FAIL: no cell models at $models" >&2
-    exit 1
-fi
-rm -rf "$build"
-mkdir -p "$build"
-
 CHECK_NAME="TRACKER SIZES"
-source tb/bench_build.sh
+root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/tb/bench_build.sh"
+bench_start "bash tb/tracker_sizes.sh [--bad] MODELS BUILD" "$@"
+cd "$root"
 bench_lists
 
 # The top's default, which each copy replaces
