@@ -63,6 +63,7 @@ route-14      bb32b80     GDS, sign-off    +2.5      0         +2.8      0      
 release-1.4   bb32b80     sign-off         +2.5      0         +2.8      0           0        26,685
 route-15      bb32b80     GDS, sign-off    +1.2      0         +3.1      0           0        26,685
 release-1.5   bb32b80     sign-off         +1.2      0         +3.1      0           0        26,685
+bench-3       bb32b80     RTL bench        n/a       n/a       n/a       n/a         n/a      n/a
 ============  ==========  ===============  ========  ========  ========  ==========  =======  ============
 
 From the clock tree on, timing is with propagated clocks: estimated from
@@ -79,7 +80,8 @@ The records of these runs are ``bench-1.rst``, ``place-1.rst``,
 ``release-1.0.rst``, ``route-10.rst``, ``route-11.rst``, ``release-1.1.rst``,
 ``cts-3.rst``, ``route-12.rst``, ``release-1.2.rst``, ``hold-2.rst``,
 ``cts-4.rst``, ``route-13.rst``, ``release-1.3.rst``, ``route-14.rst``,
-``release-1.4.rst``, ``route-15.rst`` and ``release-1.5.rst``.
+``release-1.4.rst``, ``route-15.rst``, ``release-1.5.rst`` and
+``bench-3.rst``.
 Release 1.0 is commit 71814f3 on route-9's layout; its row is the sign-off
 of that commit on route-9's database. Release 1.1 is commit 11a66c1 on
 route-11's layout (commit d9e68da, the RTL of 9b031bf), and its row is the
@@ -129,7 +131,11 @@ SS, TNS and hold at FF (``trial-q.rst``).
 Run
 bench-2 is the mutant run of CI on the stronger bench of commit 8dd44c7:
 design, bench and mutants pass, and the survivors are 16, 25 and 95 only,
-which ``bench-1.rst`` explains. The placement picture ``hfe_place.png`` is
+which ``bench-1.rst`` explains. bench-3 is the bench, mutant, gate and
+tracker size checks on the RTL of bb32b80 with the bench of commit
+d7ad59d, which holds ``net_out_ready`` low across a STOP in the unfold run
+and builds the bench at tracker sizes 64 and 256 as well
+(``bench-3.rst``). The placement picture ``hfe_place.png`` is
 drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``,
 and the routed picture, once the GDS exists, by
 ``scripts/route_picture.py``.
